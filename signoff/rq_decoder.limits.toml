@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 84,000 cells
-cells = 168000
+# planned size; the size check allows 1.5 times this
+cells = 84000
 
 [limits]
 ir_drop_pct = 2
@@ -58,6 +58,17 @@ modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# scan chain ends in functional mode: half the period of the chain's clock
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0.0, 50.0]
+
 # every port in scan shift
 [[timing.port]]
 name = ["*"]
@@ -75,3 +86,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_peak_share_pct"
 min = 33.34
+
+# outline fixed at RTL freeze: die 369.522 x 296.460 um, 56% starting utilization, 5:4
+[[goal]]
+figure = "die_area_um2"
+min = 109540
+max = 109560
