@@ -75,7 +75,7 @@ $(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/pins.tcl flow/pins.tcl
 $(FLOW_DIR)/2_4_taps.odb: $(FLOW_DIR)/2_3_pins.odb flow/taps.tcl
 	$(call run_layout,flow/taps.tcl,2_4_taps)
 
-$(FLOW_DIR)/2_5_grid.odb: $(FLOW_DIR)/2_4_taps.odb flow/grid.tcl
+$(FLOW_DIR)/2_5_grid.odb: $(FLOW_DIR)/2_4_taps.odb flow/grid.tcl flow/pdn.tcl
 	$(call run_layout,flow/grid.tcl,2_5_grid)
 
 $(FLOW_DIR)/2_6_scan.odb: $(FLOW_DIR)/2_5_grid.odb flow/scan_swap.tcl

@@ -67,7 +67,14 @@ export TAP_DISTANCE = 25
 
 # Power grid
 export STRAP_WIDTH ?= 1.6
-export STRAP_PITCH ?= 12.0
+export STRAP_PITCH ?= 8.0
+export M8_RAIL_WIDTH ?= 0.2
+export M8_STRAP_WIDTH ?= 0.38
+# 22 rows, so that the straps of the two nets alternate on VDD and VSS rails 11 rows apart
+export M8_STRAP_PITCH ?= 5.94
+export M8_STRAP_OFFSET ?= 3.51
+# The specification's power of each SRAM's array, on top of its view's pin power
+export MACRO_POWER_MW = fakeram7_256x256 2.0 fakeram7_2048x39 1.0 fakeram_256x128 1.0 fakeram_256x64 1.0
 
 # Scan
 export SCAN_CHAINS = 16
@@ -105,8 +112,6 @@ export ROUTE_ITERATIONS ?= 50
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# Clock targets: insertion and skew among registers from the specification, and the SRAM
-# branch's lead at the fast corner over the earliest register that launches into an SRAM
+# Clock targets: insertion and skew among registers from the specification
 export CLOCK_INSERTION_LIMIT = 380
 export CLOCK_SKEW_LIMIT = 60
-export SRAM_CLOCK_OFFSET = 50
