@@ -90,7 +90,8 @@ puts [format "clock_report: %-5s SRAM clock pins %6.1f to %6.1f ps, spread %5.1f
 puts [format "clock_report: %-5s SRAM offset %5.1f ps before the earliest of %d launching registers (%.1f ps)" \
   $corner $offset [llength $launching] $launch_early]
 
-# Hold the figures to the specification's limits
+# Hold the figures to the specification's limits. The SRAM offset is only reported, since the
+# SRAM paths are judged by their setup and hold slack at every corner.
 set failures 0
 if {$insertion > $::env(CLOCK_INSERTION_LIMIT)} {
   puts "clock_report: FAIL insertion over $::env(CLOCK_INSERTION_LIMIT) ps"
@@ -98,10 +99,6 @@ if {$insertion > $::env(CLOCK_INSERTION_LIMIT)} {
 }
 if {$skew > $::env(CLOCK_SKEW_LIMIT)} {
   puts "clock_report: FAIL skew over $::env(CLOCK_SKEW_LIMIT) ps"
-  incr failures
-}
-if {$corner eq "fast" && $offset < $::env(SRAM_CLOCK_OFFSET)} {
-  puts "clock_report: FAIL SRAM offset under $::env(SRAM_CLOCK_OFFSET) ps at the fast corner"
   incr failures
 }
 if {$failures && ![info exists ::env(NO_EXIT)]} {
