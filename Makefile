@@ -12,6 +12,30 @@ export NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PYTHON_ODB = openroad -python -exit -no_splash
 
+# Content keys
+# A step depends on its key, $(KEY_DIR)/NAME.key, which holds the sha256 of each input file and
+# the value of each setting that the inputs read from the environment or that the rule names.
+# The key is rewritten only when that text changes, so that a step reruns on new content and
+# never on a new date alone. A step takes the step before it through that step's key.
+KEY_DIR = $(BUILD_DIR)/keys
+SETTING_READ = (env\(|environ\[|environ\.get\(|getenv\()[^A-Z]?[A-Z][A-Z0-9_]*
+settings_read = $(shell grep -ohsE '$(SETTING_READ)' $(filter-out %.key,$(1)) | grep -oE '[A-Z][A-Z0-9_]*$$' | sort -u)
+quoted = '$(subst ','\'',$(1))'
+key_text = sha256sum $(1) < /dev/null && \
+  $(foreach name,$(sort $(2) $(call settings_read,$(1))),printf '%s=%s\n' $(name) $(call quoted,$($(name))) &&) true
+write_key = $(shell mkdir -p $(dir $(1)) && { $(call key_text,$(2),$(3)); } > $(1).new && \
+  { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); } || echo 'echo "$(1) is not written"; exit 1')
+
+# Write keys under make -n and -q too, so that these plan from content. The recipe line
+# expands to nothing and its + makes make look at the key's date again.
+define key_rule
+$(KEY_DIR)/$(1).key: $(2) FORCE
+	+@$$(call write_key,$$@,$(2),$(3))
+endef
+
+# Key file of step NAME: $(call content_key,NAME,INPUT FILES,OTHER SETTINGS)
+content_key = $(eval $(call key_rule,$(1),$(2),$(3)))$(KEY_DIR)/$(1).key
+
 include tools/flow.mk
 
 # Run the flow through detailed routing by default
