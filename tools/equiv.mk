@@ -19,8 +19,8 @@ EQUIV_LIBS = $(SLOW_LIBS) $(CLOCK_SLOW_LIBS) $(SRAM_LIBS)
 
 # Synthesis with its inner stages and hints, from the same script, inputs and options as the
 # flow's netlist
-$(EQUIV_SYNTH_DIR)/$(DESIGN).v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/equiv_synth.tcl flow/settings.mk \
-  $(SYNTH_DIR)/parameters.txt
+$(EQUIV_SYNTH_DIR)/$(DESIGN).v: \
+  $(call content_key,equiv_synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/equiv_synth.tcl,SYNTHESIS_TOOL)
 	rm -rf $(EQUIV_SYNTH_DIR) $(EQUIV_INPUTS)/stages $(EQUIV_INPUTS)/hints
 	mkdir -p $(EQUIV_SYNTH_DIR) $(EQUIV_INPUTS)
 	SYNTH_DIR=$(EQUIV_SYNTH_DIR) NETLIST=$@ EQUIV_STAGES=$(EQUIV_INPUTS)/stages EQUIV_HINTS=$(EQUIV_INPUTS)/hints \
@@ -33,7 +33,7 @@ $(EQUIV_SYNTH_DIR)/$(DESIGN).v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/e
 	fi
 
 # Reference of the RTL without the scan outputs, which the RTL ties to 0
-$(EQUIV_INPUTS)/ref.v: $(RTL_FILES) tools/equiv.mk flow/settings.mk $(SYNTH_DIR)/parameters.txt
+$(EQUIV_INPUTS)/ref.v: $(call content_key,equiv_ref,$(RTL_FILES) tools/equiv.mk,SYNTHESIS_TOOL DESIGN NUM_ENGINES EQUIV_LIBS)
 	mkdir -p $(EQUIV_INPUTS)
 	$(SYNTHESIS_TOOL) ref --top $(DESIGN) -G NUM_ENGINES=$(NUM_ENGINES) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --findings $(EQUIV_INPUTS)/ref.findings -o $@ $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \

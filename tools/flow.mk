@@ -17,13 +17,13 @@ export CTS_OWN_ARGS = -max_skew $(CLOCK_MAX_SKEW)
 export SRAM_CTS_OWN_ARGS = -no_tree_balance -max_skew $(SRAM_CLOCK_SKEW)
 
 # Synthesis
-$(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/settings.mk $(SYNTH_DIR)/parameters.txt
+$(NETLIST): $(call content_key,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,SYNTHESIS)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIS) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-046" $(SYNTH_DIR)/synth.log || true
 
 # Cells by unit, from a second synthesis that keeps the units apart
-$(SYNTH_DIR)/units.txt: $(NETLIST)
+$(SYNTH_DIR)/units.txt: $(KEY_DIR)/synth.key | $(NETLIST)
 	UNIT_REPORT=1 $(SYNTHESIS) > $(SYNTH_DIR)/units.log 2>&1 || (tail -20 $(SYNTH_DIR)/units.log; exit 1)
 
 # Gate-level simulation, without the cells' timing
