@@ -10,6 +10,8 @@ export SYNTH_DIR = $(BUILD_DIR)/synth
 export FLOW_DIR = $(BUILD_DIR)/flow
 export NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Expand the source list once, since each expansion runs Python again
+RTL_FILES := $(RTL_FILES)
 PYTHON_ODB = openroad -python -exit -no_splash
 
 # Content keys
@@ -45,13 +47,6 @@ include tools/flow.mk
 
 synth: $(NETLIST)
 
-# Rewrite the synthesis parameters and source list only when they change, so that the netlist
-# follows them
-SYNTH_INPUTS = NUM_ENGINES=$(NUM_ENGINES) RTL_FILES=$(RTL_FILES)
-$(SYNTH_DIR)/parameters.txt: FORCE
-	mkdir -p $(SYNTH_DIR)
-	echo "$(SYNTH_INPUTS)" | cmp -s - $@ || echo "$(SYNTH_INPUTS)" > $@
-
 FORCE:
 
 units: $(SYNTH_DIR)/units.txt
@@ -72,77 +67,95 @@ eco: $(FLOW_DIR)/7_1_eco.odb
 
 gds: $(FLOW_DIR)/7_final.gds
 
+picture: doc/layout.png
+
+# Key of a layout stage: its script and other inputs, the router's command, and the step before
+layout_key = $(call content_key,$(1),$(2) flow/common.tcl $(KEY_DIR)/$(3).key,LAYOUT)
+TIMING_INPUTS = $(FUNC_SDC) flow/report_timing.tcl
+
 # Floorplan
-$(FLOW_DIR)/core.tcl: $(NETLIST) flow/core_size.py flow/settings.mk
+$(FLOW_DIR)/core.tcl: $(call content_key,core_size,flow/core_size.py $(KEY_DIR)/synth.key,CELL_LEFS SRAM_LEFS CELL_AREA) \
+  | $(NETLIST)
 	mkdir -p $(FLOW_DIR)
 	python3 flow/core_size.py --netlist $(NETLIST) --lefs $(CELL_LEFS) $(SRAM_LEFS) \
 	  $(if $(CELL_AREA),--cell-area $(CELL_AREA)) --out $@
 
-$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/core.tcl flow/floorplan.tcl flow/common.tcl $(FUNC_SDC)
+$(FLOW_DIR)/2_1_floorplan.odb: $(call layout_key,2_1_floorplan,flow/floorplan.tcl $(FUNC_SDC),core_size) \
+  | $(FLOW_DIR)/core.tcl
 	$(call run_layout,flow/floorplan.tcl,2_1_floorplan)
 
 # Macros
-$(FLOW_DIR)/macros.tcl: $(FLOW_DIR)/2_1_floorplan.odb flow/place_macros.py
+$(FLOW_DIR)/macros.tcl: $(call content_key,place_macros,flow/place_macros.py $(KEY_DIR)/2_1_floorplan.key,PYTHON_ODB) \
+  | $(FLOW_DIR)/2_1_floorplan.odb
 	$(PYTHON_ODB) flow/place_macros.py $(FLOW_DIR)/2_1_floorplan.def $@ 2>&1 | grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^Components"
 
-$(FLOW_DIR)/2_2_macros.odb: $(FLOW_DIR)/macros.tcl flow/macros.tcl
+$(FLOW_DIR)/2_2_macros.odb: $(call layout_key,2_2_macros,flow/macros.tcl,place_macros) | $(FLOW_DIR)/macros.tcl
 	$(call run_layout,flow/macros.tcl,2_2_macros)
 
 # Pins
-$(FLOW_DIR)/pins.tcl: $(FLOW_DIR)/2_2_macros.odb flow/place_pins.py
+$(FLOW_DIR)/pins.tcl: $(call content_key,place_pins,flow/place_pins.py $(KEY_DIR)/2_2_macros.key,PYTHON_ODB) \
+  | $(FLOW_DIR)/2_2_macros.odb
 	$(PYTHON_ODB) flow/place_pins.py $(FLOW_DIR)/2_2_macros.def $@ 2>&1 | grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^Components"
 
-$(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/pins.tcl flow/pins.tcl
+$(FLOW_DIR)/2_3_pins.odb: $(call layout_key,2_3_pins,flow/pins.tcl,place_pins) | $(FLOW_DIR)/pins.tcl
 	$(call run_layout,flow/pins.tcl,2_3_pins)
 
 # Taps, power grid and scan flops
-$(FLOW_DIR)/2_4_taps.odb: $(FLOW_DIR)/2_3_pins.odb flow/taps.tcl
+$(FLOW_DIR)/2_4_taps.odb: $(call layout_key,2_4_taps,flow/taps.tcl,2_3_pins) | $(FLOW_DIR)/2_3_pins.odb
 	$(call run_layout,flow/taps.tcl,2_4_taps)
 
-$(FLOW_DIR)/2_5_grid.odb: $(FLOW_DIR)/2_4_taps.odb flow/grid.tcl
+$(FLOW_DIR)/2_5_grid.odb: $(call layout_key,2_5_grid,flow/grid.tcl,2_4_taps) | $(FLOW_DIR)/2_4_taps.odb
 	$(call run_layout,flow/grid.tcl,2_5_grid)
 
-$(FLOW_DIR)/2_6_scan.odb: $(FLOW_DIR)/2_5_grid.odb flow/scan_swap.tcl
+$(FLOW_DIR)/2_6_scan.odb: $(call layout_key,2_6_scan,flow/scan_swap.tcl,2_5_grid) | $(FLOW_DIR)/2_5_grid.odb
 	$(call run_layout,flow/scan_swap.tcl,2_6_scan)
 
 # Placement
-$(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/2_6_scan.odb flow/global_place.tcl
+$(FLOW_DIR)/3_1_global_place.odb: $(call layout_key,3_1_global_place,flow/global_place.tcl $(FUNC_SDC),2_6_scan) \
+  | $(FLOW_DIR)/2_6_scan.odb
 	$(call run_layout,flow/global_place.tcl,3_1_global_place)
 
 # Scan chains by location, and the scan_en buffer tree
-$(FLOW_DIR)/3_2_scan_stitch.odb: $(FLOW_DIR)/3_1_global_place.odb flow/scan_stitch.tcl
+$(FLOW_DIR)/3_2_scan_stitch.odb: $(call layout_key,3_2_scan_stitch,flow/scan_stitch.tcl,3_1_global_place) \
+  | $(FLOW_DIR)/3_1_global_place.odb
 	$(call run_layout,flow/scan_stitch.tcl,3_2_scan_stitch)
 
-$(FLOW_DIR)/3_3_detail_place.odb: $(FLOW_DIR)/3_2_scan_stitch.odb flow/detail_place.tcl flow/report_timing.tcl
+$(FLOW_DIR)/3_3_detail_place.odb: \
+  $(call layout_key,3_3_detail_place,flow/detail_place.tcl $(TIMING_INPUTS),3_2_scan_stitch) | $(FLOW_DIR)/3_2_scan_stitch.odb
 	$(call run_layout,flow/detail_place.tcl,3_3_detail_place)
 
 # Clock tree
-$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_3_detail_place.odb flow/cts.tcl
+$(FLOW_DIR)/4_1_cts.odb: $(call layout_key,4_1_cts,flow/cts.tcl $(TIMING_INPUTS),3_3_detail_place) \
+  | $(FLOW_DIR)/3_3_detail_place.odb
 	$(call run_layout,flow/cts.tcl,4_1_cts)
 
 # Global route
-$(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_1_cts.odb flow/global_route.tcl
+$(FLOW_DIR)/5_1_global_route.odb: $(call layout_key,5_1_global_route,flow/global_route.tcl $(TIMING_INPUTS),4_1_cts) \
+  | $(FLOW_DIR)/4_1_cts.odb
 	$(call run_layout,flow/global_route.tcl,5_1_global_route)
 
 # Detailed route
-$(FLOW_DIR)/5_2_detail_route.odb: $(FLOW_DIR)/5_1_global_route.odb flow/detail_route.tcl
+$(FLOW_DIR)/5_2_detail_route.odb: \
+  $(call layout_key,5_2_detail_route,flow/detail_route.tcl $(FUNC_SDC),5_1_global_route) | $(FLOW_DIR)/5_1_global_route.odb
 	$(call run_layout,flow/detail_route.tcl,5_2_detail_route)
 
 # Fill and final timing
-$(FLOW_DIR)/6_1_fill.odb: $(FLOW_DIR)/5_2_detail_route.odb flow/fill.tcl
+$(FLOW_DIR)/6_1_fill.odb: $(call layout_key,6_1_fill,flow/fill.tcl $(TIMING_INPUTS),5_2_detail_route) \
+  | $(FLOW_DIR)/5_2_detail_route.odb
 	$(call run_layout,flow/fill.tcl,6_1_fill)
 
 # Timing ECO on the routed database
-$(FLOW_DIR)/7_1_eco.odb: $(FLOW_DIR)/6_1_fill.odb flow/eco.tcl
+$(FLOW_DIR)/7_1_eco.odb: $(call layout_key,7_1_eco,flow/eco.tcl $(TIMING_INPUTS),6_1_fill) | $(FLOW_DIR)/6_1_fill.odb
 	$(call run_layout,flow/eco.tcl,7_1_eco)
 
 # Merge the GDS with the cell layouts
-$(FLOW_DIR)/7_final.gds: $(FLOW_DIR)/7_1_eco.odb flow/gds.py
+$(FLOW_DIR)/7_final.gds: $(call content_key,gds,flow/gds.py $(KEY_DIR)/7_1_eco.key) | $(FLOW_DIR)/7_1_eco.odb
 	GDS_DEF=$(FLOW_DIR)/7_1_eco.def GDS_OUT=$@ klayout -zz -r flow/gds.py
 
 # Picture of the routed layout, committed as doc/layout.png
 PICTURE_WIDTH ?= 800
-picture: $(FLOW_DIR)/7_1_eco.odb flow/picture.tcl flow/png_note.py
+doc/layout.png: $(call content_key,picture,flow/picture.tcl flow/png_note.py $(KEY_DIR)/7_1_eco.key,PICTURE_WIDTH) \
+  | $(FLOW_DIR)/7_1_eco.odb
 	PICTURE_DEF=$(FLOW_DIR)/7_1_eco.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 	python3 flow/png_note.py doc/layout.png "Generated by make picture (flow/picture.tcl) from the routed layout"
