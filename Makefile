@@ -175,14 +175,19 @@ scan-shift: $(SCAN_NETLIST)
 # Report insertion, skew and the SRAM offset at both corners
 CLOCK_STAGE ?= 4_1_cts
 CLOCK_PARASITICS ?= placement
+CLOCK_REPORT = $(FLOW_DIR)/reports/clock_$(CLOCK_STAGE).txt
 clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	rm -f $(CLOCK_REPORT) $(FLOW_DIR)/logs/clock_slow.log $(FLOW_DIR)/logs/clock_fast.log
 	status=0; for corner in slow fast; do \
 	  CORNER=$$corner STAGE=$(CLOCK_STAGE) PARASITICS=$(CLOCK_PARASITICS) \
 	    $(LAYOUT) -log $(FLOW_DIR)/logs/clock_$$corner.log scripts/clock_report.tcl > /dev/null || status=1; \
-	  grep "clock_report:\|rror" $(FLOW_DIR)/logs/clock_$$corner.log; \
-	done | tee $(FLOW_DIR)/reports/clock_$(CLOCK_STAGE).txt; \
-	! grep -q "FAIL\|rror" $(FLOW_DIR)/reports/clock_$(CLOCK_STAGE).txt
+	  grep "clock_report:\|rror" $(FLOW_DIR)/logs/clock_$$corner.log | tee -a $(CLOCK_REPORT); \
+	  grep -q "^clock_report: $$corner passes" $(FLOW_DIR)/logs/clock_$$corner.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ] || grep -q "FAIL\|rror" $(CLOCK_REPORT); then \
+	  echo "clock-report: FAIL at $(CLOCK_STAGE), see $(FLOW_DIR)/logs/clock_slow.log and clock_fast.log"; exit 1; \
+	fi
 
 # Netlists are written beside the stage databases
 $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb ;
