@@ -78,7 +78,9 @@ ifeq ($(EQUIV_NETLIST),)
 else
 	python3 scripts/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_INPUTS)/net.v --port scan_out
 endif
-	$(file > $(EQUIV_WORK)/job.yaml,$(EQUIV_JOB))
+# make writes the job as it expands the recipe, ahead of every line and under make -n too, so
+# its folder is made there as well
+	$(shell mkdir -p $(EQUIV_WORK))$(file > $(EQUIV_WORK)/job.yaml,$(EQUIV_JOB))
 	@echo "equiv: proving $(EQUIV_STAGE) against the RTL, at most $(EQUIV_WALL_S) s"
 	@cd $$(realpath $(EQUIV_WORK)) && rm -f report.json eqcheck.log && start=$$(date +%s) && \
 	  $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
