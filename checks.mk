@@ -29,12 +29,11 @@ SIGNOFF_STEPS = rebuild views signoff-whole check-floorplan check-reports xcheck
   feed-points
 
 # Run make targets one after another, so that memory stays low, and time and count them.
-# A step that fails doesn't stop the ones after it. Under make -n the steps are only planned,
-# and their list goes beside the summary of the last real run.
+# A step that fails doesn't stop the ones after it. The loop runs under make -n too, where each
+# step prints its plan, and their list goes beside the summary of the last real run.
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 define run_steps
-	@mkdir -p $(CHECKS_DIR)
-	@summary=$(CHECKS_DIR)/$(1)$(if $(DRY_RUN),_plan).txt; : > $$summary; passed=0; failed=0; \
+	+@mkdir -p $(CHECKS_DIR); summary=$(CHECKS_DIR)/$(1)$(if $(DRY_RUN),_plan).txt; : > $$summary; passed=0; failed=0; \
 	for step in $(2); do \
 	  echo "$(1): $$step"; \
 	  start=$$(date +%s); \
