@@ -47,6 +47,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": ["RQD_SRAM_CHECKS"],
     "plusargs": ["+test=workload", "+test=small", "+test=k405", "+test=stalls", "+test=surplus", "+test=presetn_sweep", "+test=start_in_reset", "+test=reset_edges", "+test=failures", "+test=resets_midtraffic", "+test=apb", "+test=drain"]
   },
   "spec": "doc/specification.rst",

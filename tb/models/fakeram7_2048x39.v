@@ -25,4 +25,24 @@ module fakeram7_2048x39 (
     end
   end
 
+`ifdef RQD_SRAM_CHECKS
+  // Check that every read finds a word written since power-up
+  // The first two edges are not judged, because the bench asserts reset just before the first edge and
+  // the enable registers take it only there.
+  bit [2047:0] written = '0;
+  int edges = 0;
+
+  always @(posedge clk) begin
+    if (edges < 2) begin
+      edges <= edges + 1;
+    end
+    if (ce_in && we_in) begin
+      written[addr_in] <= 1'b1;
+    end
+    else if (ce_in && edges == 2 && !written[addr_in]) begin
+      $error("read of address %0d, which has not been written", addr_in);
+    end
+  end
+`endif
+
 endmodule
