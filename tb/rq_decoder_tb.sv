@@ -1875,6 +1875,36 @@ module rq_decoder_tb;
       end
       reg_expect(REG_PARAM_K, 0, "PARAM_K after presetn in test mode");
       reg_expect(REG_STATUS, 0, "STATUS after presetn in test mode");
+
+      // Pulse rst_n between two clk edges and away from pclk edges while the input port is open. The gating of
+      // s_axis_tready must end with the pulse, as it follows the pin in test mode.
+      step("test mode: s_axis_tready gated by a 0.3 ns rst_n pulse between clk edges, and open again at its end");
+      write_params(0);
+      write_start(1'b0);
+      for (int i = 0; i < 400 && s_axis_tready !== 1'b1; i++) begin
+        @(posedge clk);
+      end
+      if (s_axis_tready !== 1'b1) begin
+        fail("test mode: s_axis_tready not high 400 clk cycles after START");
+      end
+      else begin
+        @(posedge pclk);
+        @(negedge clk);
+        #0.05;
+        core_reset_pulse(0.3);
+        #0.01;
+        if (s_axis_tready !== 1'b1) begin
+          fail("test mode: s_axis_tready still low 10 ps after a 0.3 ns rst_n pulse ended");
+        end
+      end
+
+      // End the decode with a core reset across clock edges
+      core_reset_assert();
+      repeat (3) @(posedge pclk);
+      rst_n = 1'b1;
+      expect_aborted("rst_n in test mode with the input open");
+      clear_done();
+      wait_core_reset_clear();
       @(negedge pclk);
       test_mode = 1'b0;
 
