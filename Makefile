@@ -43,7 +43,7 @@ include tools/flow.mk
 # Run the flow through detailed routing by default
 .DEFAULT_GOAL := route
 
-.PHONY: synth units floorplan place cts groute route fill eco gds picture clean-flow check-floorplan scan-shift clock-report run FORCE
+.PHONY: synth units floorplan place cts groute route fill eco gds picture clean-flow check-floorplan scan-shift clock-report grid-report run FORCE
 
 synth: $(NETLIST)
 
@@ -171,6 +171,21 @@ SCAN_NETLIST ?= $(FLOW_DIR)/3_3_detail_place.v
 scan-shift: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(FLOW_DIR)/reports/scan_chains.txt \
 	  --stdcell $(PLATFORM_DIR)/verilog/stdcell --srams tb/models --work $(BUILD_DIR)/scan_shift -- $(SIMULATE)
+
+# Estimate the static drop of the grid of a stage with the instance power of a sign-off power
+# check, fed at the feed points of the integration notes. The sign-off's ir check is the judge.
+GRID_STAGE ?= 7_1_eco
+POWER_MAP ?= $(BUILD_DIR)/signoff/$(DESIGN)/power/instances.tsv
+grid-report: $(FLOW_DIR)/$(GRID_STAGE).odb
+	@test -f $(POWER_MAP) || (echo "grid-report: $(POWER_MAP) is missing, run the sign-off's power check first"; exit 1)
+	mkdir -p $(FLOW_DIR)/grid $(FLOW_DIR)/logs
+	python3 scripts/feed_points.py $(FLOW_DIR)/$(GRID_STAGE).def --tcl > $(FLOW_DIR)/grid/feed_points.tcl
+	for net in VDD VSS; do \
+	  GRID_DB=$(FLOW_DIR)/$(GRID_STAGE).odb GRID_NET=$$net GRID_OUT=$(FLOW_DIR)/grid POWER_MAP=$(POWER_MAP) \
+	    FEED_POINTS=$(FLOW_DIR)/grid/feed_points.tcl FEED_SIZE=$(STRAP_WIDTH) \
+	    $(LAYOUT) -log $(FLOW_DIR)/logs/grid_$$net.log flow/grid_report.tcl > /dev/null || exit 1; \
+	  grep -E "^grid_report|IR drop|Percentage drop" $(FLOW_DIR)/logs/grid_$$net.log; \
+	done | tee $(FLOW_DIR)/reports/grid_$(GRID_STAGE).txt
 
 # Report insertion, skew and the SRAM offset at both corners
 CLOCK_STAGE ?= 4_1_cts
