@@ -14,7 +14,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch -offset [expr {$pitch / 4}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns $::env(RAIL_STACK_COLUMNS) -cut_pitch {0.078 0.078}
 
 # SRAM grid
 define_pdn_grid -name srams -macro -cells $::env(SRAM_MASTERS) -grid_over_boundary

@@ -68,6 +68,7 @@ export TAP_DISTANCE = 25
 # Power grid
 export STRAP_WIDTH ?= 1.6
 export STRAP_PITCH ?= 8.0
+export RAIL_STACK_COLUMNS ?= 2
 export M8_RAIL_WIDTH ?= 0.2
 export M8_STRAP_WIDTH ?= 0.38
 # 22 rows, so that the straps of the two nets alternate on VDD and VSS rails 11 rows apart
