@@ -110,9 +110,21 @@ engine and engine to bank give the worst setup slack of those register groups.
      - 13,755
      - +337.4
      - +231.2
+   * - 09
+     - ab209d5
+     - 2
+     - ECO and GDS
+     - +12.5
+     - 0.0
+     - +8.5
+     - 0, 0
+     - 0
+     - 13,862
+     - +298.4
+     - +215.3
 
 The SRAMs add 47,312 um2 in every run.
 
 Records: ``01_first_placement.rst``, ``02_engine_count.rst``, ``03_first_route.rst``,
 ``04_clock_trunk.rst``, ``05_routed_two_engines.rst``, ``06_first_signoff.rst``,
-``07_second_signoff.rst``.
+``07_second_signoff.rst``, ``09_power_mesh.rst``.
