@@ -156,16 +156,22 @@ foreach net_name {VDD VSS} {
 
 # Draw the pieces, and join each to the M9 straps of its net by rows of cuts in place of the
 # single vias that the grid builder left there
+# The rail stacks' via has one row of two or four cuts. Copies of it make rows of eight cuts.
 set via ""
 foreach candidate [$block getVias] {
-  if {[regexp {^via8_9_\d+_80_1_2_98_98$} [$candidate getName]]} {
+  if {[regexp {^via8_9_\d+_80_1_([248])_98_98$} [$candidate getName] -> via_cuts]} {
     set via $candidate
+    set cuts $via_cuts
   }
 }
 if {$via eq ""} {
-  error "grid: the grid builder made no via of two cuts from M8 to M9 to copy"
+  error "grid: the grid builder made no via of two or four cuts from M8 to M9 to copy"
 }
 set cut_step [expr {round(0.098 * $scale)}]
+set via_offsets {}
+for {set copy 0} {$copy < 8 / $cuts} {incr copy} {
+  lappend via_offsets [expr {(2 * $copy - (8 / $cuts - 1)) * $cuts / 2}]
+}
 set joint_half [expr {round(0.4 * $scale)}]
 set column_half [expr {round($::env(STRAP_WIDTH) * $scale / 2)}]
 set joints 0
@@ -238,7 +244,7 @@ foreach net_name {VDD VSS} {
       }
       dict set column_vias $x $kept
       foreach dy {-1 0 1} {
-        foreach dx {-3 -1 1 3} {
+        foreach dx $via_offsets {
           odb::dbSBox_create $swire $via [expr {$x + $dx * $cut_step}] [expr {$py + $dy * $cut_step}] STRIPE
         }
       }
@@ -269,15 +275,18 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# Leave out a rail that a strap of its net covers, or that would come closer than the M8
-# spacing to a strap of the other net
+# Leave out a rail that a strap of its net covers. Beside a strap of the other net, draw it as
+# wide as the M8 spacing allows, down to the minimum width, so that the rail still joins its row.
 set space [expr {round(0.04 * [$block getDbUnitsPerMicron])}]
+set narrowest [expr {round(0.04 * [$block getDbUnitsPerMicron])}]
 set drawn 0
+set narrowed 0
 set skipped 0
 foreach rail $rails {
   lassign $rail net x0 y0 x1 y1
   set y [expr {($y0 + $y1) / 2}]
   set keep 1
+  set rail_half $half
   foreach strap $strap_boxes {
     lassign $strap strap_net sx0 sy0 sx1 sy1
     if {$sx1 < $x0 || $sx0 > $x1} {
@@ -286,18 +295,136 @@ foreach rail $rails {
     if {$strap_net eq $net && $sy0 <= $y && $y <= $sy1} {
       set keep 0
     }
-    if {$strap_net ne $net && $y + $half + $space > $sy0 && $y - $half - $space < $sy1} {
-      set keep 0
+    if {$strap_net ne $net} {
+      set gap [expr {$y >= $sy1 ? $y - $sy1 : ($y <= $sy0 ? $sy0 - $y : -1)}]
+      set rail_half [expr {min($rail_half, $gap - $space)}]
     }
   }
-  if {!$keep} {
+  if {!$keep || $rail_half < $narrowest} {
     incr skipped
     continue
+  }
+  if {$rail_half < $half} {
+    incr narrowed
   }
   if {![dict exists $rail_wires $net]} {
     dict set rail_wires $net [odb::dbSWire_create [$block findNet $net] ROUTED]
   }
-  odb::dbSBox_create [dict get $rail_wires $net] $m8 $x0 [expr {$y - $half}] $x1 [expr {$y + $half}] FOLLOWPIN
+  odb::dbSBox_create [dict get $rail_wires $net] $m8 $x0 [expr {$y - $rail_half}] $x1 [expr {$y + $rail_half}] FOLLOWPIN
   incr drawn
 }
-puts "grid: $drawn M8 rails drawn, $skipped left out beside straps"
+puts "grid: $drawn M8 rails drawn, $narrowed of them narrowed beside straps, $skipped left out"
+
+# Stacks at rail ends
+# A rail that ends at a macro's halo or the core edge is fed from one side only, by the last stack
+# under an M9 strap of its net, up to 4 um away. The rails are 18 nm wide, so a clock buffer at
+# such an end dropped 9 mV along them. Where the last stack is farther than END_STACK_DISTANCE,
+# a copy of a rail stack up to M8 joins the rail end to the M8 rail or strap above it.
+set end_distance [expr {round($::env(END_STACK_DISTANCE) * $scale)}]
+set end_inset [expr {round(0.25 * $scale)}]
+set m8_covers {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m8} {
+        lappend m8_covers [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set stacks [dict create]
+set template [dict create]
+foreach net_name {VDD VSS} {
+  set by_center [dict create]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {![$box isVia]} {
+        # Keep the patches that make each layer's shape in a stack a rectangle
+        if {[$box getWireShapeType] eq "DRCFILL"} {
+          dict lappend by_center $center [list [list [$box getTechLayer] [expr {[$box xMax] - [$box xMin]}] \
+            [expr {[$box yMax] - [$box yMin]}]] patch]
+        }
+        continue
+      }
+      set box_via [$box getTechVia]
+      if {$box_via eq "NULL"} {
+        set box_via [$box getBlockVia]
+      }
+      dict lappend by_center $center [list $box_via [[$box_via getBottomLayer] getName]]
+      if {[[$box_via getBottomLayer] getName] eq "M2"} {
+        dict lappend stacks $net_name $center
+      }
+    }
+  }
+
+  # Take the first full rail stack of the net, with its patches and without its cut to M9, as the copy
+  foreach center [dict get $stacks $net_name] {
+    set layers [lsort -unique [lmap entry [dict get $by_center $center] {lindex $entry 1}]]
+    if {$layers eq {M2 M3 M4 M5 M6 M7 M8 patch}} {
+      set copy {}
+      foreach entry [dict get $by_center $center] {
+        if {[lindex $entry 1] ne "M8"} {
+          lappend copy [lindex $entry 0]
+        }
+      }
+      dict set template $net_name $copy
+      break
+    }
+  }
+  if {![dict exists $template $net_name]} {
+    error "grid: no stack from M2 to M9 on $net_name to copy"
+  }
+}
+
+# Add a stack at each rail end that is far from the last one
+set added 0
+set uncovered 0
+foreach rail $rails {
+  lassign $rail net_name x0 y0 x1 y1
+  set y [expr {($y0 + $y1) / 2}]
+  set nearest_left $x1
+  set nearest_right $x0
+  foreach center [dict get $stacks $net_name] {
+    lassign $center sx sy
+    if {$sy == $y && $sx >= $x0 && $sx <= $x1} {
+      set nearest_left [expr {min($nearest_left, $sx)}]
+      set nearest_right [expr {max($nearest_right, $sx)}]
+    }
+  }
+  set ends {}
+  if {$nearest_left - $x0 > $end_distance} {
+    lappend ends [expr {$x0 + $end_inset}]
+  }
+  if {$x1 - $nearest_right > $end_distance} {
+    lappend ends [expr {$x1 - $end_inset}]
+  }
+  foreach x $ends {
+    set covered 0
+    foreach cover $m8_covers {
+      lassign $cover cover_net cx0 cy0 cx1 cy1
+      if {$cover_net eq $net_name && $x >= $cx0 && $x <= $cx1 && $y >= $cy0 && $y <= $cy1} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      incr uncovered
+      continue
+    }
+    if {![dict exists $rail_wires $net_name]} {
+      dict set rail_wires $net_name [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    }
+    foreach piece [dict get $template $net_name] {
+      if {[llength $piece] == 3} {
+        lassign $piece layer width height
+        odb::dbSBox_create [dict get $rail_wires $net_name] $layer [expr {$x - $width / 2}] [expr {$y - $height / 2}] \
+          [expr {$x + $width - $width / 2}] [expr {$y + $height - $height / 2}] DRCFILL
+      } else {
+        odb::dbSBox_create [dict get $rail_wires $net_name] $piece $x $y STRIPE
+      }
+    }
+    incr added
+  }
+}
+puts "grid: $added stacks added at rail ends, $uncovered ends without M8 above them"

@@ -66,14 +66,15 @@ export TAP_CELL = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
 
 # Power grid
-export STRAP_WIDTH ?= 1.6
+export STRAP_WIDTH ?= 2.0
 export STRAP_PITCH ?= 8.0
-export RAIL_STACK_COLUMNS ?= 2
+export RAIL_STACK_COLUMNS ?= 4
 export M8_RAIL_WIDTH ?= 0.2
 export M8_STRAP_WIDTH ?= 0.38
-# 22 rows, so that the straps of the two nets alternate on VDD and VSS rails 11 rows apart
-export M8_STRAP_PITCH ?= 5.94
+# 18 rows, so that the straps of the two nets alternate on VDD and VSS rails 9 rows apart
+export M8_STRAP_PITCH ?= 4.86
 export M8_STRAP_OFFSET ?= 3.51
+export END_STACK_DISTANCE ?= 2.0
 # The specification's power of each SRAM's array, on top of its view's pin power
 export MACRO_POWER_MW = fakeram7_256x256 2.0 fakeram7_2048x39 1.0 fakeram_256x128 1.0 fakeram_256x64 1.0
 
