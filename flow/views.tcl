@@ -5,31 +5,152 @@ set views_dir $::env(VIEWS_DIR)
 set design $::env(DESIGN)
 set view $::env(VIEW)
 set_thread_count $::env(THREADS)
+set slow_libs [concat $::env(SLOW_LIBS) $::env(CLOCK_SLOW_LIBS) $::env(SRAM_LIBS)]
+set fast_libs [concat $::env(FAST_LIBS) $::env(CLOCK_FAST_LIBS) $::env(SRAM_LIBS)]
 
-# Read the libraries of one corner only
-# A session with both corners loaded writes the slow clock-to-output into the fast model too,
-# which would hide hold misses at the top.
-set corner_libs [dict create \
-  ss [concat $::env(SLOW_LIBS) $::env(CLOCK_SLOW_LIBS) $::env(SRAM_LIBS)] \
-  ff [concat $::env(FAST_LIBS) $::env(CLOCK_FAST_LIBS) $::env(SRAM_LIBS)]]
-if {[dict exists $corner_libs $view]} {
-  foreach lib [dict get $corner_libs $view] {
-    read_liberty $lib
+# Read the libraries
+# A timing model reads one corner only: a session with both corners loaded writes the slow
+# clock-to-output into the fast model too, which would hide hold misses at the top. The
+# constraints read both, so that each reference register is the one nearest the mean arrival at
+# both corners, as in sign-off.
+switch $view {
+  abstract {}
+  func - shift {
+    define_corners slow fast
+    foreach lib $slow_libs {
+      read_liberty -corner slow $lib
+    }
+    foreach lib $fast_libs {
+      read_liberty -corner fast $lib
+    }
   }
-} elseif {$view ne "abstract"} {
-  error "VIEW is $view, not abstract, ss or ff"
+  ss {
+    foreach lib $slow_libs {
+      read_liberty $lib
+    }
+  }
+  ff {
+    foreach lib $fast_libs {
+      read_liberty $lib
+    }
+  }
+  default {
+    error "VIEW is $view, not abstract, func, shift, ss or ff"
+  }
 }
 
 # Open the routed design
 read_db $flow_dir/7_1_eco.odb
 puts "views: opened 7_1_eco for $view"
 
+# Worst hold slack of the paths inside, from the inputs and to the outputs
+proc worst_hold {paths} {
+  set path [lindex $paths 0]
+  return [format "%.1f ps (%s to %s)" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+proc report_hold {label} {
+  set ports {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    dict set ports [get_full_name $port] 1
+  }
+  set inside {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -sort_by_slack] {
+    if {![dict exists $ports [get_full_name [get_property $path startpoint]]] &&
+        ![dict exists $ports [get_full_name [get_property $path endpoint]]]} {
+      set inside [worst_hold [list $path]]
+      break
+    }
+  }
+  if {$inside eq ""} {
+    error "views: no path inside among the 2000 worst of each group"
+  }
+  puts "views: $label hold slack inside $inside"
+  set inputs [worst_hold [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 1 -sort_by_slack]]
+  puts "views: $label hold slack inputs $inputs"
+  set outputs [worst_hold [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 1 -sort_by_slack]]
+  puts "views: $label hold slack outputs $outputs"
+}
+
 if {$view eq "abstract"} {
   # Write the abstract and the netlist without the physical cells
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  puts "views: wrote $design.lef"
+  # The supply pins are cut to the feed straps after this session.
+  write_abstract_lef -bloat_occupied_layers $views_dir/logs/${design}_router.lef
+  puts "views: wrote the router's abstract"
   write_verilog -remove_cells $::env(VIEWS_PHYSICAL_CELLS) $views_dir/$design.v
   puts "views: wrote $design.v"
+} elseif {$view in {func shift}} {
+  # Time the routed wires at both corners
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $views_dir/logs/${view}_constraints.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $views_dir/logs/${view}_constraints.spef
+  }
+
+  # Place the port budgets as the constraints do
+  set source_sdc $::env([string toupper $view]_SDC)
+  set ::clock_tree_built 1
+  read_sdc $source_sdc
+  set_propagated_clock [all_clocks]
+  set handle [open $source_sdc]
+  set lines [split [read $handle] "\n"]
+  close $handle
+
+  # Resolve each reference register to its name
+  set words {}
+  set notes {}
+  foreach line $lines {
+    if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock]} {
+      lassign [at_mean_arrival $clock] clock_option clock_name pin_option pin
+      if {$pin_option ne "-reference_pin"} {
+        error "views: $clock has no reference register, is the tree built?"
+      }
+      set name [get_full_name $pin]
+      dict set words $variable "-clock $clock_name -reference_pin \[get_pins {$name}\]"
+      lappend notes "# $clock_name budgets count from $name, the register nearest the mean arrival"
+      lappend notes [format "# of %s, which is %.1f ps after the clock port at SS and %.1f ps at FF." \
+        $clock_name [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+      puts "views: $view $clock_name counts from $name"
+    }
+  }
+  if {![dict size $words]} {
+    error "views: $source_sdc places no port budget at the mean arrival"
+  }
+
+  # Write the constraints without the sign-off's helper
+  set handoff [open $views_dir/${design}_$view.sdc w]
+  foreach line $lines {
+    if {[regexp {^source .*sdc\.tcl$} $line]} {
+      puts $handoff [join $notes "\n"]
+      continue
+    }
+    if {[regexp {^set (\w+) \[at_mean_arrival } $line]} {
+      continue
+    }
+    dict for {variable resolved} $words {
+      set line [string map [list "{*}\$$variable" $resolved] $line]
+    }
+    puts $handoff $line
+    if {[string match "# rq_decoder *" $line]} {
+      puts $handoff "# Generated by make views (flow/views.tcl) from $source_sdc and the routed layout"
+    }
+  }
+  puts $handoff "# Time the routed clock tree"
+  puts $handoff "set_propagated_clock \[all_clocks\]"
+
+  # Hold the clock gates' test enables at 0 where scan_en is held at 1, for the reason written
+  if {[lsearch -regexp $lines {^set_case_analysis 1 \[get_ports scan_en\]$}] >= 0} {
+    puts $handoff ""
+    puts $handoff "# Hold the clock gates' test enables at 0 for the timer"
+    puts $handoff "# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, and leaves every"
+    puts $handoff "# register behind it untimed. At 0 the clock passes as it does in the macro, where SE at 1"
+    puts $handoff "# holds the gate open. The timer warns once a gate that this value differs from scan_en's."
+    puts $handoff "set_case_analysis 0 \[get_pins -of_objects \[get_cells -hierarchical -filter \"ref_name =~ ICG*\"\] -filter \"name == SE\"\]"
+    puts "views: $view holds the clock gates' SE at 0"
+  }
+  close $handoff
+  puts "views: wrote ${design}_$view.sdc"
 } else {
   # Extract the routed wires
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -39,10 +160,9 @@ if {$view eq "abstract"} {
 
   # Time the block from the constraints without driving cells
   # A driving cell on the clock port would count into every arc of the model.
-  set ::clock_tree_built 1
   read_sdc $views_dir/func_views.sdc
-  set_propagated_clock [all_clocks]
   puts [format "views: %s setup slack %.1f ps, hold slack %.1f ps" $view [worst_slack -max] [worst_slack -min]]
+  report_hold $view
 
   # Write the timing model
   write_timing_model -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
