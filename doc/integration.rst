@@ -1,81 +1,402 @@
 Integration notes
 =================
 
-``rq_decoder`` is delivered as a hard macro for the chip top, one instance per decode context.
-The chip carries eight of them behind its packet parser. This note lists what the top must
-provide and what it receives.
+``rq_decoder`` is a RaptorQ decoder for one decode context, delivered as a flat hard macro in
+ASAP7 that runs at 1.2 GHz. The chip carries eight of them behind its packet parser. This guide
+tells you what the macro gives you, how to build and check its views, and what your top must
+provide at its pins, its clocks and its supply.
+
+Every figure in this guide comes from the layout of flow run 10 and is listed once, in the
+section "Figures of flow run 10" at the end, which names the step that measured it. That layout
+may still change, and its figures with it. The SRAMs have a typical Liberty view only, so every
+figure that rests on them (SRAM timing, the insertion delay of their clock pins, the power and
+the static drop) is an estimate.
 
 Hand-off views
 --------------
+
+You build the views from the routed layout with::
+
+    make gds
+    make views
+
+``make views`` writes the views to ``build/views`` and then checks each of them against the
+routed design. Like every step of the flow it is keyed on the content of its inputs: a view is
+written again only when its script, the constraints or the layout change.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Make target
      - File
+     - Content
    * - GDS
-     - ``make gds``
      - ``build/flow/7_final.gds``
-   * - LEF abstract
-     - ``make views``
-     - ``build/views/rq_decoder.lef``
-   * - Liberty, SS and FF
-     - ``make views``
-     - ``build/views/rq_decoder_ss.lib``, ``build/views/rq_decoder_ff.lib``
+     - the layout, from ``make gds``
+   * - abstract
+     - ``rq_decoder.lef``
+     - outline, signal pins, supply pins on the feed straps, obstructions on M1 to M9
    * - netlist
-     - ``make views``
-     - ``build/views/rq_decoder.v``
+     - ``rq_decoder.v``
+     - the routed netlist without taps and fill
    * - parasitics
-     - ``make views``
-     - ``build/views/rq_decoder_ss.spef``, ``build/views/rq_decoder_ff.spef``
+     - ``rq_decoder_ss.spef``, ``rq_decoder_ff.spef``
+     - the routed wires, extracted with the kit's rules
+   * - timing models
+     - ``rq_decoder_ss.lib``, ``rq_decoder_ff.lib``
+     - port arcs and clock insertion at SS and FF
    * - constraints
-     -
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``rq_decoder_func.sdc``, ``rq_decoder_shift.sdc``
+     - the constraints of modes ``func`` and ``shift``, resolved on the routed layout
 
-Each timing view is written in a session that loads one corner only, from constraints without
-the driving-cell lines, so that the fast view carries fast clock-to-output times and no arc
-includes the delay of a driving cell. The models leave out the derates of the constraints, so
-the top applies its own. The kit's extraction rules have one model, so the two parasitics files
-differ only in rounding. The netlist leaves out taps and fill. The abstract blocks M1 to M9
-over the whole macro, so the top reaches it only at its pins.
+The two parasitics files are the same extraction, since the kit's extraction rules have a single
+corner. The abstract blocks M1 to M9 over the whole macro, so your router reaches the macro only
+at its pins.
 
-Thirteen outputs, ``m_axis_tuser[23:11]``, are tied low, and eighteen inputs, ``paddr[1:0]`` and
-``pwdata[31:16]``, are not read. These have no arcs in the timing views. ``make views`` checks
-each view against the routed design, and fails on a missing or empty view, a missing port or
-arc, a die size or cell count that differs, or a fast clock-to-output that is not below the
-slow one.
+The constraints in ``constraints/`` count every port budget from the mean clock arrival at the
+registers, and place it there with a helper of the sign-off command that you don't have. The
+hand-off constraints replace it with its result: each port delay names the register nearest the
+mean arrival of its clock as its reference pin, and a comment gives the mean arrival in ps at SS
+and FF. They also make the clocks propagated. Read them with the netlist, one corner's
+parasitics and the kit's Liberty and LEF files, and you time the macro as sign-off does, with
+the slack of the table below. Your timer must accept ``-reference_pin`` on ``set_input_delay``
+and ``set_output_delay``.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``clk`` is the 1.2 GHz core clock. It enters at the southwest corner of the macro, where the
-chip's clock spine ends, and the macro's own tree reaches every register from there. ``pclk``
-is the 200 MHz APB clock, asynchronous to ``clk``. ``rst_n`` and ``presetn`` are asynchronous
-resets that the macro synchronizes in each domain, so the top needs no synchronizer of its own.
-A reset of one domain alone is allowed at any time (see the interface document).
+   * - Mode
+     - Setup and hold slack at SS
+     - Setup and hold slack at FF
+   * - ``func``
+     - |read_func_ss|
+     - |read_func_ff|
+   * - ``shift``
+     - |read_shift_ss|
+     - |read_shift_ff|
 
-In scan shift mode both clocks run at 100 MHz with ``test_mode`` and ``scan_en`` high. Chains 0
-to 14 are clocked by ``clk`` and chain 15 by ``pclk``. No chain mixes clocks, so the top can
-shift all sixteen chains at once without lockup latches.
+The constraints of mode ``shift`` add one line that ``constraints/shift.sdc`` does not have. They
+hold the test enable (SE) of every clock gate at 0, because OpenSTA passes no clock edge through
+a clock gate whose SE is held at 1, and would leave every register behind the 767 gates untimed.
+At 0 the clock passes as it does in the macro, where SE at 1 holds each gate open. OpenSTA warns
+once a gate that the value differs from the 1 that ``scan_en`` brings.
+
+Each timing model is written in a session that loads one corner only, because with both
+corners loaded the fast model gets the slow clock-to-output and hides hold misses at your top.
+The session reads the ``func`` constraints without their ``set_driving_cell`` lines, because the
+model writer would count the clock port's driving cell into every arc.
+
+``make views`` runs these checks on every view, and fails if any of them fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - constraints stand alone
+     - a hand-off SDC sources a file, or calls the sign-off's helper or a Tcl expansion
+   * - new timer session
+     - OpenROAD, started afresh with the kit and the views alone, refuses a hand-off SDC, warns
+       while reading it (an object it can't find), or finds an unconstrained endpoint, in
+       either mode at either corner. Only the clock gates' warnings of mode ``shift`` pass, one
+       a gate.
+   * - abstract
+     - the size, a pin, a direction, a signal pin's layer, place or edge differs from the routed
+       DEF, a supply pin is not exactly the set of feed straps, a feed point lies off the pins,
+       or an obstruction covers a supply pin
+   * - netlist
+     - a port or a cell count differs from the routed design
+   * - timing models
+     - a pin or a clock arc is missing, the FF clock-to-output is not below the SS one, or a
+       port arc is more than 1 ps optimistic against the routed design's own timing
+   * - hold inside the macro
+     - the worst hold slack inside the macro at SS or FF is below 6 ps
+   * - parasitics
+     - a port is missing or the file holds no net
+   * - pin table
+     - the table in this guide differs from the one written from the routed DEF
+
+Each check was seen to fail on a hand-edited copy of its input before it was relied on.
 
 Pins
 ----
 
-The input stream is on the west edge, the output stream on the east edge, and the clocks,
-resets, APB, ``irq`` and the test ports on the south edge, with ``clk`` at its west end. Every
-port is registered next to its pin. The budgets that the top must meet are those of the
-constraints: 333 ps outside the macro for the input stream, 417 ps for the output stream and
-2.5 ns for APB, each counted from the mean clock arrival at the macro's registers.
+The input stream enters on the west edge and the output stream leaves on the east edge, both on
+M4. The clocks, resets, APB, ``irq`` and the test ports are on the south edge on M5, with ``clk``
+at its west end. Every port is registered next to its pin. The budget is the part of the clock
+period that the constraints leave outside the macro, counted from the mean clock arrival at the
+macro's registers, with a minimum of 0 for hold. In mode ``shift`` every port has 5 ns. The table
+is written from the routed DEF and the hand-off constraints by ``make pin-table``, and
+``make views`` checks that it still matches.
+
+.. include:: pins.rst
+
+Thirteen outputs, ``m_axis_tuser[23:11]``, are tied low, because an output ESI is below K, which
+is at most 1,023. Eighteen inputs, ``paddr[1:0]`` and ``pwdata[31:16]``, are not read, because APB
+accesses are word accesses and no register is wider than 16 bits above bit 8 of CTRL. These ports
+have no arcs in the timing models.
+
+Clocks
+------
+
+``clk`` is the 1.2 GHz core clock. It enters at the southwest corner of the macro, where the
+chip's clock spine ends, 3.0 um from the corner on the south edge. A trunk on M6 and M7 takes it
+to the middle of the datapath band, and the macro's own tree reaches every register and SRAM from
+there. ``pclk`` is the 200 MHz APB clock, asynchronous to ``clk``, with a small tree of its own.
+
+Balance your clock tree against the macro's insertion delay, so that the macro's registers see
+the clock edge together with the registers that talk to them. The port budgets count from the
+mean arrival, which is |clk_mean_ss| after the ``clk`` pin at SS and |clk_mean_ff| at FF. The
+timing models give the insertion delay of each clock pin as a shortest and a longest clock-tree
+path, against the slew at the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Tree paths at SS
+     - Tree paths at FF
+     - Mean arrival, SS and FF
+   * - ``clk``
+     - |clk_tree_ss|
+     - |clk_tree_ff|
+     - |clk_mean_ss|, |clk_mean_ff|
+   * - ``pclk``
+     - |pclk_tree_ss|
+     - |pclk_tree_ff|
+     - |pclk_mean_ss|, |pclk_mean_ff|
+
+The mean arrivals are those of the hand-off constraints, with the ``BUFx4`` driving cell of the
+constraints on the clock pin. The tree paths are read from the models at a 20 ps slew at the pin.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active-low asynchronous resets. The macro synchronizes the release
+of each in both clock domains, so your top needs no synchronizer for them, and may assert either
+reset alone at any time (see the interface document, section "Resets"). The hand-off constraints
+bound each reset pin to one period of the domain that it enters, 833 ps into ``clk`` and 5 ns into
+``pclk``, and drop its hold check. Drive each reset so that it reaches the pin within that bound
+of a clock edge. In ``test_mode`` the synchronizers are bypassed and each reset acts from its pin.
+
+Scan
+----
+
+The macro has 16 scan chains, with ``scan_in[i]`` and ``scan_out[i]`` side by side on the south
+edge. No chain mixes clocks, so you can shift all sixteen at once without lockup latches. In
+functional operation ``scan_out`` shows the last register of each chain and has no specified
+value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Registers a chain
+     - Ports
+   * - 0 to 14
+     - ``clk``
+     - 1,125 or 1,126
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+   * - 15
+     - ``pclk``
+     - 338
+     - ``scan_in[15]``, ``scan_out[15]``
+
+To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets released at 1, and run both
+clocks at 100 MHz. The constraints of mode ``shift`` hold these settings by case analysis and
+give every port 5 ns, half the shift period, from the mean clock arrival. In mode ``func``,
+``test_mode`` and ``scan_en`` must be 0.
+
+Timing at the ports
+-------------------
+
+The timing models hold the setup and hold of every timed input against its clock, the
+clock-to-output of every driven output, and the insertion delay of both clock pins. Setup and
+hold at the inputs include the derates of the constraints, 5% on cells and nets and 10% on the
+SRAMs. The clock-to-output and insertion arcs carry no derate, since the model writer leaves it
+out of delay arcs. Time the macro with your usual cell and net derates (5% early and late), which
+apply to these arcs as to any cell, and with no check derate, since setup and hold already hold
+the macro's own.
+
+``make views`` holds a few port arcs of each model against the routed design's own timing in a
+new OpenROAD session with the hand-off netlist and parasitics at the same corner, with no
+driving cell and zero external delay. The input checks are compared at the derates and the
+clock-to-output without them. The worst differences, model minus routed design, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - SS
+     - FF
+   * - ``s_axis_tdata[0]`` setup, hold
+     - |arc_sdata_ss|
+     - |arc_sdata_ff|
+   * - ``s_axis_tvalid`` setup, hold
+     - |arc_svalid_ss|
+     - |arc_svalid_ff|
+   * - ``paddr[2]`` setup, hold
+     - |arc_paddr_ss|
+     - |arc_paddr_ff|
+   * - ``pwdata[0]`` setup, hold
+     - |arc_pwdata_ss|
+     - |arc_pwdata_ff|
+   * - ``m_axis_tdata[0]`` clock-to-output, late and early
+     - |arc_mdata_ss|
+     - |arc_mdata_ff|
+   * - ``m_axis_tvalid`` clock-to-output, late and early
+     - |arc_mvalid_ss|
+     - |arc_mvalid_ff|
+   * - ``prdata[0]`` clock-to-output, late and early
+     - |arc_prdata_ss|
+     - |arc_prdata_ff|
+   * - ``pready`` clock-to-output, late and early
+     - |arc_pready_ss|
+     - |arc_pready_ff|
+
+No arc of the models is more than |arc_optimism| optimistic. Where an input check differs by
+more, the model is pessimistic and asks for more setup or hold than the macro needs, by up to
+|arc_pessimism|. The clock-to-output arcs read |arc_derate_ss| beside the derated timing at SS and
+|arc_derate_ff| at FF, which your derates restore.
+
+Hold at the ports
+~~~~~~~~~~~~~~~~~
+
+Flat timing of a block inside a top reads hold 4 to 6 ps worse than the block alone does. Inside
+the macro the worst hold slack is |hold_inside_ff| at FF and |hold_inside_ss| at SS, which covers
+that loss, and ``make views`` fails if it drops below 6 ps. At the ports the macro has no such
+margin to give: its models state the hold that each input needs and the earliest
+clock-to-output of each output, against your clock. Meet hold on every path into the macro's
+inputs and out of its outputs with at least 6 ps of slack against the models, on top of the 8 ps
+hold uncertainty of the constraints, and apply your early derate to the clock-to-output arcs.
+Without that derate the early clock-to-output reads up to |arc_early_gap| later than the
+macro's own derated timing.
 
 Power
 -----
 
-The macro has one supply pair, VDD and VSS. Signals use M1 to M7. Its grid has straps on M8 and
-M9, and the top connects to the M9 straps. The feed points that sign-off uses for the static
-drop are the places where the chip's grid lands on the macro: one point of each net on a 50 um
-grid, on the M9 strap nearest each grid point. They are listed under ``[power] sources`` of the
-sign-off configuration. The drop limit of 2% of the supply applies to the macro alone, and the
-chip's own grid drop adds to it, so the top's share of its budget must allow for it.
+The macro has one supply pair, VDD and VSS, at 0.7 V. Signals use M1 to M7, and the grid has
+straps on M8 and M9. The macro draws about |power| with the workload of the sign-off
+configuration, of which the twenty SRAMs take most. Each 256x256 SRAM is counted at 2 mW and each
+other SRAM at 1 mW on top of its view's pin power.
 
-At the workload's activity each 256x256 SRAM takes 2 mW and each other SRAM 1 mW.
+Your grid lands on the macro at feed points on a 50 um pitch: at each node of a 50 um grid over
+the macro, one point of each net lies on that net's M9 strap nearest the node. The M9 straps are
+2 um wide and 8 um apart for each net, so the points reach 7 of the straps of each net, and the
+abstract gives VDD and VSS as pins on exactly those 14 straps, over the macro's full height. The
+sign-off configuration lists the same points as its power sources.
+
+The specification gives the macro 2% of the supply, 14 mV, on each rail, from the feed points to
+its cells. Your grid's drop down to the feed points comes on top of it, so whatever your supply
+budget allows beyond 14 mV is left to your grid. The macro does not yet keep to its share: see
+the known limits.
+
+Known limits
+------------
+
+* The macro is not signed off. The last whole sign-off ran on an earlier layout.
+* The static drop on VDD exceeded the macro's share on the layout of flow run 09, at
+  |ir_vdd_run09|, at the top of the channel between the column-list SRAMs. VSS passed at
+  |ir_vss_run09|. The stronger grid of run 10 has not been checked by the sign-off's drop check.
+* The power figure was measured on the layout of run 09, not on run 10.
+* The SRAMs have a typical Liberty view only. SRAM timing is derated by 10% instead, and every
+  figure that rests on the SRAMs is an estimate.
+* The clock-to-output and insertion arcs of the models carry no derate, because the model writer
+  leaves it out of delay arcs. Your derates must supply it.
+* The model writer leaves out path exceptions with ``-through`` or ``-to``, so the arcs of the
+  reset pins assume a single-cycle path and may be tighter than the constraints.
+* There are models at SS and FF only.
+* Your router reaches the supply only on the 14 feed straps. The other M9 straps lie under the
+  abstract's obstruction.
+* In mode ``shift`` the hand-off constraints hold the clock gates' SE at 0 against the 1 of
+  ``scan_en``, for OpenSTA's sake, and your timer warns once a gate.
+* The hand-off constraints need ``-reference_pin``. A timer without it must place each port
+  delay at the mean arrival given in the comment for the corner it times.
+
+Figures of flow run 10
+----------------------
+
+The layout of flow run 10 was built from RTL ab209d5 with the flow scripts of commit abb33bd,
+and its views by ``make views``. Update this section with each new layout.
+
+.. |clk_mean_ss| replace:: 342.0 ps
+.. |clk_mean_ff| replace:: 229.0 ps
+.. |pclk_mean_ss| replace:: 115.8 ps
+.. |pclk_mean_ff| replace:: 75.4 ps
+.. |clk_tree_ss| replace:: 257.1 to 363.3 ps
+.. |clk_tree_ff| replace:: 169.2 to 251.8 ps
+.. |pclk_tree_ss| replace:: 103.8 to 113.2 ps
+.. |pclk_tree_ff| replace:: 65.9 to 76.8 ps
+.. |read_func_ss| replace:: +4.7 ps, +23.4 ps
+.. |read_func_ff| replace:: +180.9 ps, +9.2 ps
+.. |read_shift_ss| replace:: +4,239.3 ps, +23.4 ps
+.. |read_shift_ff| replace:: +4,612.9 ps, +9.2 ps
+.. |hold_inside_ss| replace:: +29.0 ps
+.. |hold_inside_ff| replace:: +9.2 ps
+.. |setup_ss| replace:: +4.7 ps
+.. |hold_ff| replace:: +9.2 ps
+.. |arc_sdata_ss| replace:: +0.0 ps, +0.0 ps
+.. |arc_sdata_ff| replace:: +0.1 ps, +0.0 ps
+.. |arc_svalid_ss| replace:: +0.1 ps, +3.8 ps
+.. |arc_svalid_ff| replace:: +0.0 ps, +1.2 ps
+.. |arc_paddr_ss| replace:: +0.9 ps, -0.0 ps
+.. |arc_paddr_ff| replace:: +0.4 ps, -0.1 ps
+.. |arc_pwdata_ss| replace:: +6.2 ps, +11.5 ps
+.. |arc_pwdata_ff| replace:: +2.6 ps, +5.4 ps
+.. |arc_mdata_ss| replace:: +0.1 ps, -0.3 ps
+.. |arc_mdata_ff| replace:: +0.3 ps, -0.1 ps
+.. |arc_mvalid_ss| replace:: +0.2 ps, -0.3 ps
+.. |arc_mvalid_ff| replace:: -0.1 ps, -0.4 ps
+.. |arc_prdata_ss| replace:: +0.1 ps, -0.1 ps
+.. |arc_prdata_ff| replace:: +0.1 ps, -0.1 ps
+.. |arc_pready_ss| replace:: -0.2 ps, -0.2 ps
+.. |arc_pready_ff| replace:: +0.1 ps, -0.1 ps
+.. |arc_derate_ss| replace:: 12 to 30 ps
+.. |arc_derate_ff| replace:: 7 to 19 ps
+.. |arc_early_gap| replace:: 25 ps
+.. |arc_optimism| replace:: 0.2 ps
+.. |arc_pessimism| replace:: 11.5 ps (hold of ``pwdata[0]`` at SS)
+.. |power| replace:: 132 mW
+.. |ir_vdd_run09| replace:: 2.18% (15.3 mV)
+.. |ir_vss_run09| replace:: 1.95%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Measured by
+   * - cells without taps and fill
+     - 90,376
+     - ``make views``, netlist check
+   * - setup slack at SS, hold slack at FF
+     - |setup_ss|, |hold_ff|
+     - the flow's report of the ECO stage, on extracted wires
+   * - slack of the hand-off constraints
+     - see "Hand-off views"
+     - ``make views``, new timer sessions
+   * - hold slack inside the macro, SS and FF
+     - |hold_inside_ss|, |hold_inside_ff|
+     - ``make views``, model sessions
+   * - mean clock arrival, ``clk`` at SS and FF
+     - |clk_mean_ss|, |clk_mean_ff|
+     - ``make views``, hand-off constraints
+   * - mean clock arrival, ``pclk`` at SS and FF
+     - |pclk_mean_ss|, |pclk_mean_ff|
+     - ``make views``, hand-off constraints
+   * - clock-tree paths of ``clk``, SS and FF
+     - |clk_tree_ss| and |clk_tree_ff|
+     - timing models at a 20 ps slew
+   * - clock-tree paths of ``pclk``, SS and FF
+     - |pclk_tree_ss| and |pclk_tree_ff|
+     - timing models at a 20 ps slew
+   * - port arcs against the routed design
+     - see "Timing at the ports"
+     - ``make views``, port arc sessions
+   * - workload power
+     - |power|
+     - the sign-off's power check on the layout of run 09 (131.99 mW)
+   * - static drop, VDD and VSS
+     - |ir_vdd_run09|, |ir_vss_run09|
+     - the sign-off's drop check on the layout of run 09, not run on run 10
