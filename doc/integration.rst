@@ -287,10 +287,11 @@ the macro, one point of each net lies on that net's M9 strap nearest the node. T
 abstract gives VDD and VSS as pins on exactly those 14 straps, over the macro's full height. The
 sign-off configuration lists the same points as its power sources.
 
-The specification gives the macro 2% of the supply, 14 mV, on each rail, from the feed points to
-its cells. Your grid's drop down to the feed points comes on top of it, so whatever your supply
-budget allows beyond 14 mV is left to your grid. The macro does not yet keep to its share: see
-the known limits.
+The drop budget is 2% of the supply, 14 mV, on each rail. Sign-off measures it from the feed
+points to the macro's cells, so the whole 2% is the macro's own share, and your grid's drop down
+to the feed points comes on top of it, out of your chip's budget. At the last check, on the
+layout of run 09, the macro took |ir_vdd_run09| on VDD, more than its share, and |ir_vss_run09|
+on VSS, so nothing of the 2% is left to your grid.
 
 Known limits
 ------------
