@@ -168,6 +168,10 @@ path, against the slew at the pin:
 
 The mean arrivals are those of the hand-off constraints, with the ``BUFx4`` driving cell of the
 constraints on the clock pin. The tree paths are read from the models at a 20 ps slew at the pin.
+The shortest path of ``clk`` is that of the SRAM clock pins, which are clocked ahead of the
+registers on a branch of their own. The flow's clock report, with the same driving cell and
+without derates, gives the latest register of ``clk`` at |clk_insertion_ss| at SS and
+|clk_insertion_ff| at FF, with |clk_skew_ss| and |clk_skew_ff| of skew among the registers.
 
 Resets
 ------
@@ -327,6 +331,10 @@ and its views by ``make views``. Update this section with each new layout.
 .. |pclk_mean_ff| replace:: 75.4 ps
 .. |clk_tree_ss| replace:: 257.1 to 363.3 ps
 .. |clk_tree_ff| replace:: 169.2 to 251.8 ps
+.. |clk_insertion_ss| replace:: 368.2 ps
+.. |clk_insertion_ff| replace:: 252.9 ps
+.. |clk_skew_ss| replace:: 31.8 ps
+.. |clk_skew_ff| replace:: 34.8 ps
 .. |pclk_tree_ss| replace:: 103.8 to 113.2 ps
 .. |pclk_tree_ff| replace:: 65.9 to 76.8 ps
 .. |read_func_ss| replace:: +4.7 ps, +23.4 ps
@@ -392,6 +400,9 @@ and its views by ``make views``. Update this section with each new layout.
    * - clock-tree paths of ``pclk``, SS and FF
      - |pclk_tree_ss| and |pclk_tree_ff|
      - timing models at a 20 ps slew
+   * - ``clk`` insertion and skew among registers, SS and FF
+     - |clk_insertion_ss| and |clk_skew_ss| at SS, |clk_insertion_ff| and |clk_skew_ff| at FF
+     - ``make clock-report`` on the ECO stage with extracted wires
    * - port arcs against the routed design
      - see "Timing at the ports"
      - ``make views``, port arc sessions
