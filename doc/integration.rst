@@ -277,6 +277,12 @@ hold uncertainty of the constraints, and apply your early derate to the clock-to
 Without that derate the early clock-to-output reads up to |arc_early_gap| later than the
 macro's own derated timing.
 
+The sessions that write the models time the macro with no driving cell, and there the worst
+input hold reads |hold_inputs_ss| at SS and |hold_inputs_ff| at FF, on ``scan_in[15]`` into the
+first register of chain 15. That is the hold need that the models state for this input, not a
+miss inside the macro. With the driving cell of the constraints the macro meets hold at every
+port, by at least |read_hold_ss| at SS and |read_hold_ff| at FF.
+
 Power
 -----
 
@@ -341,6 +347,10 @@ and its views by ``make views``. Update this section with each new layout.
 .. |read_func_ff| replace:: +180.9 ps, +9.2 ps
 .. |read_shift_ss| replace:: +4,239.3 ps, +23.4 ps
 .. |read_shift_ff| replace:: +4,612.9 ps, +9.2 ps
+.. |hold_inputs_ss| replace:: -1.6 ps
+.. |hold_inputs_ff| replace:: +0.2 ps
+.. |read_hold_ss| replace:: 23.4 ps
+.. |read_hold_ff| replace:: 9.2 ps
 .. |hold_inside_ss| replace:: +29.0 ps
 .. |hold_inside_ff| replace:: +9.2 ps
 .. |setup_ss| replace:: +4.7 ps
