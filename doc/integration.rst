@@ -54,7 +54,7 @@ corner. The abstract blocks M1 to M9 over the whole macro, so your router reache
 at its pins.
 
 The constraints in ``constraints/`` count every port budget from the mean clock arrival at the
-registers, and place it there with a helper of the sign-off command that you don't have. The
+registers, and place it there with a procedure of the sign-off command that you don't have. The
 hand-off constraints replace it with its result: each port delay names the register nearest the
 mean arrival of its clock as its reference pin, and a comment gives the mean arrival in ps at SS
 and FF. They also make the clocks propagated. Read them with the netlist, one corner's
@@ -94,7 +94,7 @@ model writer would count the clock port's driving cell into every arc.
    * - Check
      - Fails when
    * - constraints stand alone
-     - a hand-off SDC sources a file, or calls the sign-off's helper or a Tcl expansion
+     - a hand-off SDC sources a file, or calls the sign-off's procedure or a Tcl expansion
    * - new timer session
      - OpenROAD, started afresh with the kit and the views alone, refuses a hand-off SDC, warns
        while reading it (an object it can't find), or finds an unconstrained endpoint, in

@@ -118,7 +118,7 @@ if {$view eq "abstract"} {
     error "views: $source_sdc places no port budget at the mean arrival"
   }
 
-  # Write the constraints without the sign-off's helper
+  # Write the constraints without the sign-off's procedure
   set handoff [open $views_dir/${design}_$view.sdc w]
   foreach line $lines {
     if {[regexp {^source .*sdc\.tcl$} $line]} {

@@ -40,7 +40,7 @@ GATE_ENABLE_WARNING = (r"\[WARNING STA-1521\] propagated logic value 1 differs f
                        r"\S+/SE\.")
 
 # Commands that would tie the hand-off constraints to a file or a procedure of our own
-HELPER_WORDS = ("source", "at_mean_arrival", "mean_clock_arrival", "::env", "{*}")
+PROCEDURE_WORDS = ("source", "at_mean_arrival", "mean_clock_arrival", "::env", "{*}")
 
 failures = []
 
@@ -189,10 +189,10 @@ def read_sdc(path, ports, facts=None):
 
 
 # Hand-off constraints need nothing but the views
-def check_helpers(mode, path):
+def check_procedures(mode, path):
     with open(path) as text:
         used = [(number, line.strip()) for number, line in enumerate(text, 1)
-                if not line.lstrip().startswith("#") and any(word in line for word in HELPER_WORDS)]
+                if not line.lstrip().startswith("#") and any(word in line for word in PROCEDURE_WORDS)]
     report(not used, f"{mode} constraints stand alone{f', not at lines {used[:3]}' if used else ''}")
 
 
@@ -784,7 +784,7 @@ def main():
 
     # Constraints
     for mode, path in sdcs.items():
-        check_helpers(mode, path)
+        check_procedures(mode, path)
         if mode != "func":
             read_sdc(path, design["pins"])
     for path in args.read_log:

@@ -1,4 +1,4 @@
-# Shared helpers of the tuple, ingress and egress unit tests
+# Shared functions of the tuple, ingress and egress unit tests
 
 import os
 import subprocess
