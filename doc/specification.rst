@@ -548,15 +548,84 @@ insertion, skew and offset at SS and FF.
 Power grid
 ----------
 
-The M1 and M2 rails follow the rows. M9 straps 1.6 um wide on a 12 um pitch carry the grid, and
-thin M8 straps between the rails join them. Two-cut stacks reach from the rails and from the
-SRAMs' M4 supply pins up to M9. The pitch holds the static drop under 2% of 0.7 V, 14 mV, on each
-rail. The current is 103 mA: 2 mW for each of the twelve 256x256 SRAMs, 1 mW for each of the other
-eight, and about 40 mW for the cells, counted at twice the mean density in the band (2.0 uA/um2).
-With feed points 50 um apart, an M9 strap drops J x p x L^2 / 8 x R / w
-= 2.0e-6 x 12 x 2500 / 8 x 0.25 = 1.9 mV, and the rails between stacks 12 um apart about
-0.6 mV, which leaves most of the budget to the stacks and the feed. The 40 mW of the cells is an
-estimate until sign-off measures the workload's power.
+The grid is sized from the workload power that sign-off measured on the routed layout (power
+check of flow run 10), not from an estimate. The block draws 131.4 mW, or 188 mA in each rail at
+0.7 V. The SRAMs take 101.2 mW of it: 69.2 mW from their views at the workload's activity and the
+specification's 2 mW for each 256x256 macro and 1 mW for each other one. The cells take 30.2 mW,
+most of it in the band. A 256x256 SRAM draws about 8 mA over 1,850 um2, 4.4 uA/um2, which is 2.5
+times the block's mean of 1.75 uA/um2, so the symbol and dense columns set the grid. The limit is
+2% of 0.7 V, 14 mV, on each rail.
+
+The chip's grid lands on the block at one point of each net on the M9 strap nearest each node of
+a 50 um grid (see the integration notes), 42 points for each net and 4.5 mA a point on average.
+From a feed point the current runs down a fed M9 strap, across the M8 mesh to the straps that
+have no feed point, down the stacks to the rails or the SRAMs' M4 pins, and along the rails to the
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size
+     - Current it carries
+   * - M9 straps
+     - 2.0 um wide, each net every 8 um, VDD and VSS 4 um apart
+     - a fed strap up to 25 um each way from its point. Over an SRAM column a strip 8 um wide
+       draws 4.4e-6 x 8 x 25 = 0.9 mA, and the strap drops J x p x L^2 / 8 x R / w =
+       4.4e-6 x 8 x 2500 / 8 x 0.4 / 2.0 = 2.2 mV between two points.
+   * - M8 straps
+     - 0.38 um wide, each net every 4.86 um (nine rows), joined to every M9 strap of the net by
+       24 cuts
+     - the current from the one fed M9 strap in six of each net to the five between, up to
+       24 um sideways. In the rows a strap lies on a rail of its net, and over an SRAM on the
+       SRAM's nearest supply pin of the net.
+   * - M8 rails
+     - a 0.2 um copy of every rail, 0.08 um beside a strap of the other net
+     - the current of one row between the stacks, so that no row hangs off a single stack
+   * - rail stacks
+     - four cut columns from M2 to M9 under every M9 strap of the net, and from M2 to M8 at every
+       rail end more than 2 um past the last stack
+     - about 0.1 mA each in the band
+   * - SRAM stacks
+     - two cut columns from each SRAM's M4 supply pins to every M9 strap of the net that crosses
+       them
+     - the SRAM's 8 mA, shared by about 30 stacks
+   * - M1 and M2 rails
+     - 18 nm wide, every row
+     - one row's cells for at most 4 um each way to a stack
+
+The rails are the weak part. They are 18 nm wide, so a rail that ends 6 um past its last stack
+dropped 9 mV under one clock buffer at its end (flow run 10, 16.8 mV or 2.40% on VDD). Every rail
+end more than 2 um past its last stack therefore has a stack of its own up to the M8 rail above
+it. At the worst node of run 09 the rails, the stacks, M8 and M9 each took 2 to 4 mV, so no part
+has more than a third of the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD worst
+     - VSS worst
+     - Measured by
+   * - run 06: M9 every 12 um, 80 nm M8 straps, one strap in four fed
+     - 72.7%
+     - 37.4%
+     - whole sign-off
+   * - run 09: M8/M9 mesh, 1.6 um M9 every 8 um
+     - 2.18%
+     - 1.95%
+     - sign-off's ir check
+   * - run 10: 2.0 um M9, four-column stacks, M8 every 4.86 um
+     - 2.40%
+     - 1.69% (estimate)
+     - sign-off's ir check, the flow's estimate
+   * - run 12: as run 10, with stacks at rail ends and narrow M8 rails
+     - 1.37% (estimate)
+     - 1.75% (estimate)
+     - the flow's estimate
+
+The runs are recorded in ``runs/``. The whole sign-off of the released layout gives the figure
+that counts, in the README.
 
 Timing budgets
 --------------
