@@ -139,14 +139,31 @@ $(FLOW_DIR)/5_2_detail_route.odb: \
   $(call layout_key,5_2_detail_route,flow/detail_route.tcl $(FUNC_SDC),5_1_global_route) | $(FLOW_DIR)/5_1_global_route.odb
 	$(call run_layout,flow/detail_route.tcl,5_2_detail_route)
 
+# Extract a saved stage's DEF and time it in OpenROAD, the extractor and timer of sign-off, in
+# one session a corner, and join the two summaries
+# The router's extraction and its timing of port budgets differ from sign-off's (run record 10).
+OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
+FINAL_TIMING_INPUTS = flow/extract.tcl flow/stage_timing.tcl $(TIMING_INPUTS)
+run_openroad = /usr/bin/time -a -o $(FLOW_DIR)/logs/times.txt -f "$(2) %e s %M kB" \
+  $(OPENROAD) -log $(FLOW_DIR)/logs/$(2).log $(1) > /dev/null
+run_final_timing = \
+  EXTRACT_STAGE=$(1) $(call run_openroad,flow/extract.tcl,$(1)_extract) && \
+  TIMING_STAGE=$(1) TIMING_CORNER=slow $(call run_openroad,flow/stage_timing.tcl,$(1)_timing_slow) && \
+  TIMING_STAGE=$(1) TIMING_CORNER=fast $(call run_openroad,flow/stage_timing.tcl,$(1)_timing_fast) && \
+  cat $(FLOW_DIR)/reports/timing_$(1)_slow.txt $(FLOW_DIR)/reports/timing_$(1)_fast.txt \
+    > $(FLOW_DIR)/reports/timing_$(1).txt && \
+  cat $(FLOW_DIR)/reports/timing_$(1).txt
+
 # Fill and final timing
-$(FLOW_DIR)/6_1_fill.odb: $(call layout_key,6_1_fill,flow/fill.tcl $(TIMING_INPUTS),5_2_detail_route) \
+$(FLOW_DIR)/6_1_fill.odb: $(call layout_key,6_1_fill,flow/fill.tcl $(FINAL_TIMING_INPUTS),5_2_detail_route) \
   | $(FLOW_DIR)/5_2_detail_route.odb
 	$(call run_layout,flow/fill.tcl,6_1_fill)
+	$(call run_final_timing,6_1_fill)
 
-# Timing ECO on the routed database
-$(FLOW_DIR)/7_1_eco.odb: $(call layout_key,7_1_eco,flow/eco.tcl $(TIMING_INPUTS),6_1_fill) | $(FLOW_DIR)/6_1_fill.odb
+# Timing ECO on the routed database, on the fill stage's extraction, and final timing
+$(FLOW_DIR)/7_1_eco.odb: $(call layout_key,7_1_eco,flow/eco.tcl $(FINAL_TIMING_INPUTS),6_1_fill) | $(FLOW_DIR)/6_1_fill.odb
 	$(call run_layout,flow/eco.tcl,7_1_eco)
+	$(call run_final_timing,7_1_eco)
 
 # Merge the GDS with the cell layouts
 $(FLOW_DIR)/7_final.gds: $(call content_key,gds,flow/gds.py $(KEY_DIR)/7_1_eco.key) | $(FLOW_DIR)/7_1_eco.odb

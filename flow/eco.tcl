@@ -2,22 +2,21 @@
 
 source flow/common.tcl
 open_stage 6_1_fill
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
 source $::env(RC_FILE)
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
 
-# Time the routed wires, the same extraction at both corners
-proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::flow_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::flow_dir/$name.spef
-  }
+# Time the routed wires as sign-off extracts them, before the constraints
+# The fill stage's parasitics come from OpenROAD's extraction of its DEF. They are read ahead
+# of the SDC, whose port budgets take the clock arrival at one register when they are set.
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/6_1_fill.spef
 }
-read_extraction 7_1_eco_before
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# Report the slack that the repair starts from
 set setup_before [worst_slack -max -corner slow]
 set hold_before [worst_slack -min]
 puts [format "before the ECO: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -41,12 +40,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Save before extraction, which drops the router's patches
+# Save the layout, which the extraction and the final timing read as DEF
 save_stage 7_1_eco
 save_netlist 7_1_eco
 write_sdc $flow_dir/7_1_eco.sdc
-
-# Report timing by group on extracted wires
-read_extraction 7_1_eco
-set stage_name 7_1_eco
-source flow/report_timing.tcl

@@ -1,4 +1,4 @@
-# Fill and final timing
+# Fill
 
 source flow/common.tcl
 open_stage 5_2_detail_route
@@ -12,16 +12,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Save before extraction, which drops the router's patches
+# Save the layout, which the extraction and the final timing read as DEF
 save_stage 6_1_fill
 save_netlist 6_1_fill
 write_sdc $flow_dir/6_1_fill.sdc
-
-# Report timing by group on extracted wires, the same extraction at both corners
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $flow_dir/6_1_fill.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/6_1_fill.spef
-}
-set stage_name 6_1_fill
-source flow/report_timing.tcl

@@ -1,6 +1,15 @@
 # Timing reports by path group
 
-set summary [open $reports_dir/timing_$stage_name.txt w]
+# Report both corners of a stage session, or the one corner of a final timing session
+# The slow corner's summary holds setup, area and the groups, the fast one's only hold.
+if {![info exists report_corners]} {
+  set report_corners {slow fast}
+}
+set summary_name timing_$stage_name
+if {[llength $report_corners] == 1} {
+  append summary_name _$report_corners
+}
+set summary [open $reports_dir/$summary_name.txt w]
 
 # Collect the registers and macros of instances whose names match
 proc registers_named {pattern} {
@@ -25,13 +34,22 @@ proc report_group {name args} {
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 {*}$args > $::reports_dir/timing_${::stage_name}_$name.txt
 }
 
-# Whole design, setup at the slow corner and hold at both
-puts $summary "worst setup slack [format %.1f [worst_slack -max -corner slow]] ps, total negative [format %.1f [total_negative_slack -max -corner slow]] ps"
-foreach corner {slow fast} {
+# Whole design, setup at the slow corner and hold at each
+if {"slow" in $report_corners} {
+  puts $summary "worst setup slack [format %.1f [worst_slack -max -corner slow]] ps, total negative [format %.1f [total_negative_slack -max -corner slow]] ps"
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports_dir/timing_${stage_name}_worst.txt
+}
+foreach corner $report_corners {
   puts $summary "worst hold slack at $corner [format %.1f [worst_slack -min -corner $corner]] ps, total negative [format %.1f [total_negative_slack -min -corner $corner]] ps"
 }
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports_dir/timing_${stage_name}_worst.txt
-report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports_dir/timing_${stage_name}_hold.txt
+if {"fast" in $report_corners} {
+  report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports_dir/timing_${stage_name}_hold.txt
+}
+if {"slow" ni $report_corners} {
+  close $summary
+  puts [read [open $reports_dir/$summary_name.txt]]
+  return
+}
 
 # Cell area without fill and taps, and the core's utilization with the macros
 set block [ord::get_db_block]
@@ -64,4 +82,4 @@ report_group peeling_loop -from $peel -to $peel
 report_group inputs -from [all_inputs]
 report_group outputs -to [all_outputs]
 close $summary
-puts [read [open $reports_dir/timing_$stage_name.txt]]
+puts [read [open $reports_dir/$summary_name.txt]]
