@@ -127,4 +127,4 @@ The SRAMs add 47,312 um2 in every run.
 
 Records: ``01_first_placement.rst``, ``02_engine_count.rst``, ``03_first_route.rst``,
 ``04_clock_trunk.rst``, ``05_routed_two_engines.rst``, ``06_first_signoff.rst``,
-``07_second_signoff.rst``, ``09_power_mesh.rst``.
+``07_second_signoff.rst``, ``09_power_mesh.rst``, ``10_timing_correlation.rst``.
