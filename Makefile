@@ -147,6 +147,8 @@ FINAL_TIMING_INPUTS = flow/extract.tcl flow/stage_timing.tcl $(TIMING_INPUTS)
 run_openroad = /usr/bin/time -a -o $(FLOW_DIR)/logs/times.txt -f "$(2) %e s %M kB" \
   $(OPENROAD) -log $(FLOW_DIR)/logs/$(2).log $(1) > /dev/null
 run_final_timing = \
+  rm -f $(FLOW_DIR)/reports/timing_$(1).txt $(FLOW_DIR)/reports/timing_$(1)_slow.txt \
+    $(FLOW_DIR)/reports/timing_$(1)_fast.txt && \
   EXTRACT_STAGE=$(1) $(call run_openroad,flow/extract.tcl,$(1)_extract) && \
   TIMING_STAGE=$(1) TIMING_CORNER=slow $(call run_openroad,flow/stage_timing.tcl,$(1)_timing_slow) && \
   TIMING_STAGE=$(1) TIMING_CORNER=fast $(call run_openroad,flow/stage_timing.tcl,$(1)_timing_fast) && \
