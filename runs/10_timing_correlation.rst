@@ -66,28 +66,28 @@ Three things made the difference:
 
 * Extraction. The router's own extraction, with the same ``rcx_patterns.rules``, gives 6.2% more
   capacitance over all nets than sign-off's (the median net 11.6% more) and 1.4% less
-  resistance. On the clock trunk's 0.16 um wires it gives twice the capacitance and a third of
-  the resistance. The worst register path reads +4.70 ps on the router's parasitics and +10.11
-  ps on sign-off's, in the same session.
+  resistance. On the clock's trunk and root nets, whose wires are wide or widely spaced, it
+  gives twice the capacitance and a third of the resistance. The worst register path reads +4.70
+  ps on the router's parasitics and +10.11 ps on sign-off's, in the same session.
 * Port budgets. The SDC times the ports against the clock arrival at a register near the mean
   (``-reference_pin``). The router's timer takes that register's early arrival and gives
   reconvergence credit, where sign-off's timer takes its late arrival: ``scan_out[8]`` reads
   +6.07 ps in the router and +41.38 ps at sign-off, on the same parasitics.
 * Order. The fill and ECO stages read the SDC before extraction, so the reference register was
   picked on unextracted wires. The clock gate enable ``u_ingress.u_beat1_gate.u_cell/ENA``, fed
-  from ``s_axis_tvalid``, read +8.73 ps so and +19.98 ps with the SDC read after the SPEF.
-  Sign-off gives +20.27 ps.
+  from ``s_axis_tvalid``, read +8.73 ps that way and +20.01 ps with the SDC read after the SPEF, in
+  the same session with both corners. Sign-off gives +20.27 ps.
 
 These did not differ. Sign-off writes one SPEF for SS, TT and FF from the single model of the
-rules (its corners check notes "one set of RC rules serves the slow and the fast corner"), as the
-flow reads one for both corners. Derates, the SRAMs' 10% among them, come from the same SDC.
+rules (its corners check notes "one set of RC rules serves the slow and the fast corner"), as
+the flow reads one for both corners. Derates, the SRAMs' 10% among them, come from the same SDC.
 Both propagate every clock after reading it. The SRAMs have one typical view at every corner in
 both. OpenROAD with the flow's Liberty gave sign-off's figures to 0.01 ps, although sign-off
-also reads the SLVT logic cells and a copy of the sequential views. Both corners in one session
-gave the same worst figures as one corner a session. The fast RVT views of XOR2, XNOR2 and
-HAxp5 have arcs that the slow views lack, and with both corners loaded the timer keeps the slow
-arcs for them (warnings STA-1111 and STA-1122), so the final timing now loads one corner a
-session.
+also reads the SLVT logic cells and a copy of the sequential views. In the router, both corners
+in one session gave the same worst figures as one corner a session. The fast RVT views of XOR2,
+XNOR2 and HAxp5 have arcs that the slow views lack, and with both corners loaded the timer can't
+map them to the slow cells and may time those cells with the slow arcs at FF (OpenROAD warns
+with STA-1111), so the final timing now loads one corner a session.
 
 Fix
 ---
@@ -120,7 +120,27 @@ The summary::
     worst hold slack at slow 23.1 ps, total negative 0.0 ps
     worst hold slack at fast 9.2 ps, total negative 0.0 ps
 
-Each corner's session takes about three minutes and the extraction a minute and a half.
+The fill and ECO stages were then run again with the new flow (commit 80e8fd8) from the same
+routed database. At the fill stage the new report gives hold -11.0 ps at FF, where the old one
+gave -2.3 ps, and setup +10.1 ps. The ECO found the same hold miss in the router's timer on the
+new extraction (``before the ECO: setup 6.1 ps, hold -11.1 ps``, the setup figure being the
+router's reading of ``scan_out[8]``), resized 15 cells and inserted 41 hold buffers, where the
+old ECO had resized 9 and inserted 29. The router left no violation and no antenna fault. Its
+final report:
+
+=====================  ==================  ==================
+Figure                 Flow (new report)   Sign-off
+=====================  ==================  ==================
+setup at SS            +10.1 ps            +10.12 ps
+hold at SS             +23.1 ps            +23.07 ps
+hold at FF             +9.2 ps             +9.18 ps
+=====================  ==================  ==================
+
+Sign-off's three timing checks passed on this ECO layout (26 minutes), with the same figures
+line as above, ``setup_slack_ns=0.010119 hold_slack_ns=0.009181``, on the same worst paths; the
+flow's SPEF of the stage equals sign-off's apart from its date. The layout has 90,368 cells. Its GDS was not merged again.
+
+The extraction takes 75 to 85 seconds and each corner's timing session two to three minutes.
 
 Not checked
 -----------
@@ -129,4 +149,5 @@ The gap of run 07 was not reproduced: its layout is no longer built, and the cau
 in both directions. The flow's report does not time the TT corner or mode ``shift``, which
 sign-off's figures include; on this layout neither was the worst. The ECO's repair still runs
 in the router's timer with both corners loaded, so its port budgets and the fast RVT XOR arcs
-read as above, although on sign-off's parasitics. No whole sign-off was run.
+read as above, although on sign-off's parasitics. The hand-off views and the clock report
+still use the router's extraction. No whole sign-off was run.

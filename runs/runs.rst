@@ -122,6 +122,18 @@ engine and engine to bank give the worst setup slack of those register groups.
      - 13,862
      - +298.4
      - +215.3
+   * - 10
+     - ab209d5
+     - 2
+     - fill and ECO again on one route
+     - +10.1
+     - 0.0
+     - +9.2
+     - 0, 0
+     - 0
+     - 13,836
+     - +338.4
+     - +252.6
 
 The SRAMs add 47,312 um2 in every run.
 
