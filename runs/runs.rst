@@ -122,9 +122,21 @@ engine and engine to bank give the worst setup slack of those register groups.
      - 13,862
      - +298.4
      - +215.3
+   * - 10
+     - ab209d5
+     - 2
+     - fill and ECO again on one route
+     - +10.1
+     - 0.0
+     - +9.2
+     - 0, 0
+     - 0
+     - 13,836
+     - +338.4
+     - +252.6
 
 The SRAMs add 47,312 um2 in every run.
 
 Records: ``01_first_placement.rst``, ``02_engine_count.rst``, ``03_first_route.rst``,
 ``04_clock_trunk.rst``, ``05_routed_two_engines.rst``, ``06_first_signoff.rst``,
-``07_second_signoff.rst``, ``09_power_mesh.rst``.
+``07_second_signoff.rst``, ``09_power_mesh.rst``, ``10_timing_correlation.rst``.
