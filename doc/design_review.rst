@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan,
-and again later against the requirements with concrete cases. Each row gives the failing case,
-its severity, the fix, and the test or run that covers it. The status column says what the
-current design shows.
+The plan was reviewed before design work against the requirements alone, by working concrete
+cases through it, and again later when the resets and the drain were added. Each row gives the
+failing case, its severity, the fix, and the test or run that covers it. The status column gives
+the final status and the run or test that shows it.
 
 .. list-table::
    :header-rows: 1

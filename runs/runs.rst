@@ -125,7 +125,19 @@ engine and engine to bank give the worst setup slack of those register groups.
    * - 10
      - ab209d5
      - 2
-     - fill and ECO again on one route
+     - ECO and GDS
+     - +4.7
+     - 0.0
+     - +9.2
+     - 0, 0
+     - 0
+     - 13,835
+     - +315.9
+     - +217.6
+   * - 10, again
+     - ab209d5
+     - 2
+     - fill and ECO again on run 10's route, timed as sign-off does
      - +10.1
      - 0.0
      - +9.2
@@ -134,9 +146,46 @@ engine and engine to bank give the worst setup slack of those register groups.
      - 13,836
      - +338.4
      - +252.6
+   * - 11
+     - ab209d5
+     - 2
+     - ECO and GDS
+     - +8.1
+     - 0.0
+     - +9.9
+     - 0, 0
+     - 0
+     - not kept
+     - not kept
+     - not kept
+   * - 12
+     - ab209d5
+     - 2
+     - ECO and GDS
+     - +17.1
+     - 0.0
+     - +9.4
+     - 0, 0
+     - 0
+     - 13,790
+     - +339.5
+     - +219.2
+   * - 13
+     - ab209d5
+     - 2
+     - ECO and GDS, timed as sign-off does
+     - +16.8
+     - 0.0
+     - +9.2
+     - 0, 0
+     - 0
+     - 13,795
+     - +339.0
+     - +241.2
 
 The SRAMs add 47,312 um2 in every run.
 
 Records: ``01_first_placement.rst``, ``02_engine_count.rst``, ``03_first_route.rst``,
 ``04_clock_trunk.rst``, ``05_routed_two_engines.rst``, ``06_first_signoff.rst``,
-``07_second_signoff.rst``, ``09_power_mesh.rst``, ``10_timing_correlation.rst``.
+``07_second_signoff.rst``, ``09_power_mesh.rst``, ``10_timing_correlation.rst``,
+``11_rail_end_stacks.rst``.
