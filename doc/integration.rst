@@ -6,8 +6,8 @@ ASAP7 that runs at 1.2 GHz. The chip carries eight of them behind its packet par
 tells you what the macro gives you, how to build and check its views, and what your top must
 provide at its pins, its clocks and its supply.
 
-Every figure in this guide comes from the layout of flow run 10 and is listed once, in the
-section "Figures of flow run 10" at the end, which names the step that measured it. That layout
+Every figure in this guide comes from the layout of run 14 and is listed once, in the
+section "Figures of run 14" at the end, which names the step that measured it. That layout
 may still change, and its figures with it. The SRAMs have a typical Liberty view only, so every
 figure that rests on them (SRAM timing, the insertion delay of their clock pins, the power and
 the static drop) is an estimate.
@@ -325,57 +325,57 @@ Known limits
 * The hand-off constraints need ``-reference_pin``. A timer without it must place each port
   delay at the mean arrival given in the comment for the corner it times.
 
-Figures of flow run 10
-----------------------
+Figures of run 14
+-----------------
 
-The layout of flow run 10 was built from RTL ab209d5 with the flow scripts of commit abb33bd,
-and its views by ``make views``. Update this section with each new layout.
+The layout of run 14 and its views were built by ``make signoff`` from a clean checkout of
+commit 0f35408, with RTL ab209d5. Update this section with each new layout.
 
-.. |clk_mean_ss| replace:: 342.0 ps
-.. |clk_mean_ff| replace:: 229.0 ps
-.. |pclk_mean_ss| replace:: 115.8 ps
-.. |pclk_mean_ff| replace:: 75.4 ps
-.. |clk_tree_ss| replace:: 257.1 to 363.3 ps
-.. |clk_tree_ff| replace:: 169.2 to 251.8 ps
+.. |clk_mean_ss| replace:: 340.8 ps
+.. |clk_mean_ff| replace:: 228.5 ps
+.. |pclk_mean_ss| replace:: 116.9 ps
+.. |pclk_mean_ff| replace:: 77.7 ps
+.. |clk_tree_ss| replace:: 254.8 to 357.5 ps
+.. |clk_tree_ff| replace:: 167.3 to 241.6 ps
 .. |clk_insertion_ss| replace:: 368.2 ps
 .. |clk_insertion_ff| replace:: 252.9 ps
 .. |clk_skew_ss| replace:: 31.8 ps
 .. |clk_skew_ff| replace:: 34.8 ps
-.. |pclk_tree_ss| replace:: 103.8 to 113.2 ps
-.. |pclk_tree_ff| replace:: 65.9 to 76.8 ps
-.. |read_func_ss| replace:: +4.7 ps, +23.4 ps
-.. |read_func_ff| replace:: +180.9 ps, +9.2 ps
-.. |read_shift_ss| replace:: +4,239.3 ps, +23.4 ps
-.. |read_shift_ff| replace:: +4,612.9 ps, +9.2 ps
-.. |hold_inputs_ss| replace:: -1.6 ps
-.. |hold_inputs_ff| replace:: +0.2 ps
-.. |read_hold_ss| replace:: 23.4 ps
-.. |read_hold_ff| replace:: 9.2 ps
-.. |hold_inside_ss| replace:: +29.0 ps
-.. |hold_inside_ff| replace:: +9.2 ps
-.. |setup_ss| replace:: +4.7 ps
+.. |pclk_tree_ss| replace:: 106.3 to 116.1 ps
+.. |pclk_tree_ff| replace:: 69.3 to 79.6 ps
+.. |read_func_ss| replace:: +19.0 ps, +25.6 ps
+.. |read_func_ff| replace:: +178.0 ps, +9.4 ps
+.. |read_shift_ss| replace:: +4,232.6 ps, +25.6 ps
+.. |read_shift_ff| replace:: +4,610.1 ps, +9.4 ps
+.. |hold_inputs_ss| replace:: -0.8 ps
+.. |hold_inputs_ff| replace:: -0.1 ps
+.. |read_hold_ss| replace:: 25.6 ps
+.. |read_hold_ff| replace:: 9.4 ps
+.. |hold_inside_ss| replace:: +32.7 ps
+.. |hold_inside_ff| replace:: +9.4 ps
+.. |setup_ss| replace:: +16.8 ps
 .. |hold_ff| replace:: +9.2 ps
-.. |arc_sdata_ss| replace:: +0.0 ps, +0.0 ps
-.. |arc_sdata_ff| replace:: +0.1 ps, +0.0 ps
-.. |arc_svalid_ss| replace:: +0.1 ps, +3.8 ps
-.. |arc_svalid_ff| replace:: +0.0 ps, +1.2 ps
-.. |arc_paddr_ss| replace:: +0.9 ps, -0.0 ps
-.. |arc_paddr_ff| replace:: +0.4 ps, -0.1 ps
-.. |arc_pwdata_ss| replace:: +6.2 ps, +11.5 ps
-.. |arc_pwdata_ff| replace:: +2.6 ps, +5.4 ps
+.. |arc_sdata_ss| replace:: +0.1 ps, -0.1 ps
+.. |arc_sdata_ff| replace:: +0.0 ps, +0.0 ps
+.. |arc_svalid_ss| replace:: +0.8 ps, -0.0 ps
+.. |arc_svalid_ff| replace:: +0.0 ps, -0.1 ps
+.. |arc_paddr_ss| replace:: +0.9 ps, -0.1 ps
+.. |arc_paddr_ff| replace:: +0.3 ps, +0.0 ps
+.. |arc_pwdata_ss| replace:: +6.0 ps, +9.7 ps
+.. |arc_pwdata_ff| replace:: +2.3 ps, +4.7 ps
 .. |arc_mdata_ss| replace:: +0.1 ps, -0.3 ps
-.. |arc_mdata_ff| replace:: +0.3 ps, -0.1 ps
-.. |arc_mvalid_ss| replace:: +0.2 ps, -0.3 ps
-.. |arc_mvalid_ff| replace:: -0.1 ps, -0.4 ps
-.. |arc_prdata_ss| replace:: +0.1 ps, -0.1 ps
+.. |arc_mdata_ff| replace:: +0.2 ps, -0.1 ps
+.. |arc_mvalid_ss| replace:: -0.4 ps, -0.4 ps
+.. |arc_mvalid_ff| replace:: -0.2 ps, -0.1 ps
+.. |arc_prdata_ss| replace:: -0.0 ps, -0.1 ps
 .. |arc_prdata_ff| replace:: +0.1 ps, -0.1 ps
-.. |arc_pready_ss| replace:: -0.2 ps, -0.2 ps
+.. |arc_pready_ss| replace:: -0.1 ps, -0.2 ps
 .. |arc_pready_ff| replace:: +0.1 ps, -0.1 ps
-.. |arc_derate_ss| replace:: 12 to 30 ps
-.. |arc_derate_ff| replace:: 7 to 19 ps
-.. |arc_early_gap| replace:: 25 ps
-.. |arc_optimism| replace:: 0.2 ps
-.. |arc_pessimism| replace:: 11.5 ps (hold of ``pwdata[0]`` at SS)
+.. |arc_derate_ss| replace:: 12.2 to 31.5 ps
+.. |arc_derate_ff| replace:: 6.8 to 19.0 ps
+.. |arc_early_gap| replace:: 28.0 ps
+.. |arc_optimism| replace:: 0.4 ps
+.. |arc_pessimism| replace:: 9.7 ps (hold of ``pwdata[0]`` at SS)
 .. |power| replace:: 132 mW
 .. |ir_vdd_run09| replace:: 2.18% (15.3 mV)
 .. |ir_vss_run09| replace:: 1.95%
@@ -387,7 +387,7 @@ and its views by ``make views``. Update this section with each new layout.
      - Value
      - Measured by
    * - cells without taps and fill
-     - 90,376
+     - 89,640
      - ``make views``, netlist check
    * - setup slack at SS, hold slack at FF
      - |setup_ss|, |hold_ff|
@@ -412,7 +412,7 @@ and its views by ``make views``. Update this section with each new layout.
      - timing models at a 20 ps slew
    * - ``clk`` insertion and skew among registers, SS and FF
      - |clk_insertion_ss| and |clk_skew_ss| at SS, |clk_insertion_ff| and |clk_skew_ff| at FF
-     - ``make clock-report`` on the ECO stage with extracted wires
+     - ``make clock-report`` on the ECO stage of run 10 with extracted wires, not yet run on run 14
    * - port arcs against the routed design
      - see "Timing at the ports"
      - ``make views``, port arc sessions
