@@ -276,9 +276,10 @@ foreach net_name {VDD VSS} {
 }
 
 # Leave out a rail that a strap of its net covers. Beside a strap of the other net, draw it as
-# wide as the M8 spacing allows, down to the minimum width, so that the rail still joins its row.
+# wide as the M8 spacing allows, down to M8_RAIL_NARROWEST, so that the rail still joins its row.
+# M8 wires from 80 to 120 nm wide need 80 nm of spacing (M8.S.5), so no rail is drawn narrower.
 set space [expr {round(0.04 * [$block getDbUnitsPerMicron])}]
-set narrowest [expr {round(0.04 * [$block getDbUnitsPerMicron])}]
+set narrowest [expr {round($::env(M8_RAIL_NARROWEST) * [$block getDbUnitsPerMicron] / 2)}]
 set drawn 0
 set narrowed 0
 set skipped 0

@@ -70,7 +70,8 @@ export STRAP_WIDTH ?= 2.0
 export STRAP_PITCH ?= 8.0
 export RAIL_STACK_COLUMNS ?= 4
 export M8_RAIL_WIDTH ?= 0.2
-export M8_STRAP_WIDTH ?= 0.38
+export M8_RAIL_NARROWEST ?= 0.12
+export M8_STRAP_WIDTH ?= 0.28
 # 18 rows, so that the straps of the two nets alternate on VDD and VSS rails 9 rows apart
 export M8_STRAP_PITCH ?= 4.86
 export M8_STRAP_OFFSET ?= 3.51
