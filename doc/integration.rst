@@ -299,18 +299,17 @@ sign-off configuration lists the same points as its power sources.
 
 The drop budget is 2% of the supply, 14 mV, on each rail. Sign-off measures it from the feed
 points to the macro's cells, so the whole 2% is the macro's own share, and your grid's drop down
-to the feed points comes on top of it, out of your chip's budget. At the last check, on the
-layout of run 09, the macro took |ir_vdd_run09| on VDD, more than its share, and |ir_vss_run09|
-on VSS, so nothing of the 2% is left to your grid.
+to the feed points comes on top of it, out of your chip's budget. In run 14 the macro took
+|ir_vdd| on VDD and |ir_vss| on VSS, both at the last symbol-bank SRAM, so about 0.8% of the
+supply, 5.8 mV, is left to your grid on each rail if the chip holds 2% in all.
 
 Known limits
 ------------
 
-* The macro is not signed off. The last whole sign-off ran on an earlier layout.
-* The static drop on VDD exceeded the macro's share on the layout of flow run 09, at
-  |ir_vdd_run09|, at the top of the channel between the column-list SRAMs. VSS passed at
-  |ir_vss_run09|. The stronger grid of run 10 has not been checked by the sign-off's drop check.
-* The power figure was measured on the layout of run 09, not on run 10.
+* The macro is not signed off. The whole sign-off of run 14 failed drc on an M8 spacing rule
+  (M8.S.5) between narrow M8 rails and the supply straps beside them. The grid that fixes it
+  keeps every M8 rail at least 0.12 um wide, and its own whole sign-off has not finished. The
+  fix changes only M8 shapes of the supply nets, not the pins, feed straps or signal wires.
 * The SRAMs have a typical Liberty view only. SRAM timing is derated by 10% instead, and every
   figure that rests on the SRAMs is an estimate.
 * The clock-to-output and insertion arcs of the models carry no derate, because the model writer
@@ -337,10 +336,10 @@ commit 0f35408, with RTL ab209d5. Update this section with each new layout.
 .. |pclk_mean_ff| replace:: 77.7 ps
 .. |clk_tree_ss| replace:: 254.8 to 357.5 ps
 .. |clk_tree_ff| replace:: 167.3 to 241.6 ps
-.. |clk_insertion_ss| replace:: 368.2 ps
-.. |clk_insertion_ff| replace:: 252.9 ps
-.. |clk_skew_ss| replace:: 31.8 ps
-.. |clk_skew_ff| replace:: 34.8 ps
+.. |clk_insertion_ss| replace:: 362.4 ps
+.. |clk_insertion_ff| replace:: 242.7 ps
+.. |clk_skew_ss| replace:: 29.9 ps
+.. |clk_skew_ff| replace:: 21.0 ps
 .. |pclk_tree_ss| replace:: 106.3 to 116.1 ps
 .. |pclk_tree_ff| replace:: 69.3 to 79.6 ps
 .. |read_func_ss| replace:: +19.0 ps, +25.6 ps
@@ -376,9 +375,9 @@ commit 0f35408, with RTL ab209d5. Update this section with each new layout.
 .. |arc_early_gap| replace:: 28.0 ps
 .. |arc_optimism| replace:: 0.4 ps
 .. |arc_pessimism| replace:: 9.7 ps (hold of ``pwdata[0]`` at SS)
-.. |power| replace:: 132 mW
-.. |ir_vdd_run09| replace:: 2.18% (15.3 mV)
-.. |ir_vss_run09| replace:: 1.95%
+.. |power| replace:: 131.3 mW
+.. |ir_vdd| replace:: 1.17% (8.2 mV)
+.. |ir_vss| replace:: 1.15% (8.1 mV)
 
 .. list-table::
    :header-rows: 1
@@ -412,13 +411,13 @@ commit 0f35408, with RTL ab209d5. Update this section with each new layout.
      - timing models at a 20 ps slew
    * - ``clk`` insertion and skew among registers, SS and FF
      - |clk_insertion_ss| and |clk_skew_ss| at SS, |clk_insertion_ff| and |clk_skew_ff| at FF
-     - ``make clock-report`` on the ECO stage of run 10 with extracted wires, not yet run on run 14
+     - ``make clock-report`` on the ECO stage of run 14 with extracted wires
    * - port arcs against the routed design
      - see "Timing at the ports"
      - ``make views``, port arc sessions
    * - workload power
      - |power|
-     - the sign-off's power check on the layout of run 09 (131.99 mW)
+     - the sign-off's power check of run 14
    * - static drop, VDD and VSS
-     - |ir_vdd_run09|, |ir_vss_run09|
-     - the sign-off's drop check on the layout of run 09, not run on run 10
+     - |ir_vdd|, |ir_vss|
+     - the sign-off's ir check of run 14

@@ -545,6 +545,32 @@ corner against the earliest such register, with an aim of 50 ps, so that the SRA
 and skew among registers at most 60 ps at both corners. The project's clock report measures
 insertion, skew and offset at SS and FF.
 
+The 50 ps aim was an estimate of what the SRAM paths need. The requirement is setup and hold
+slack at every corner, and the offset is recorded as built. In run 14 (clean rebuild, ECO stage,
+extracted wires) the SRAM clock pins lead the earliest of the 3,841 registers that launch into
+them by 44.0 ps at SS and 32.5 ps at FF, and sign-off meets setup and hold in every mode and
+corner with it (+16.75 ps and +9.17 ps at worst). The hold buffers that the flow adds at the SRAM
+inputs make up the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 14)
+     - SS
+     - FF
+   * - insertion delay, latest register
+     - 362.4 ps
+     - 242.7 ps
+   * - skew among registers
+     - 29.9 ps
+     - 21.0 ps
+   * - SRAM clock pins
+     - 263.7 to 273.1 ps
+     - 170.9 to 181.1 ps
+   * - SRAM offset before the earliest launching register
+     - 44.0 ps
+     - 32.5 ps
+
 Power grid
 ----------
 
@@ -574,13 +600,14 @@ cells.
        draws 4.4e-6 x 8 x 25 = 0.9 mA, and the strap drops J x p x L^2 / 8 x R / w =
        4.4e-6 x 8 x 2500 / 8 x 0.4 / 2.0 = 2.2 mV between two points.
    * - M8 straps
-     - 0.38 um wide, each net every 4.86 um (nine rows), joined to every M9 strap of the net by
+     - 0.28 um wide, each net every 4.86 um (nine rows), joined to every M9 strap of the net by
        24 cuts
      - the current from the one fed M9 strap in six of each net to the five between, up to
        24 um sideways. In the rows a strap lies on a rail of its net, and over an SRAM on the
        SRAM's nearest supply pin of the net.
    * - M8 rails
-     - a 0.2 um copy of every rail, 0.08 um beside a strap of the other net
+     - a 0.2 um copy of every rail, 0.18 um beside a strap of the other net, and never under
+       0.12 um, since M8 wires from 80 to 120 nm wide need 80 nm of spacing
      - the current of one row between the stacks, so that no row hangs off a single stack
    * - rail stacks
      - four cut columns from M2 to M9 under every M9 strap of the net, and from M2 to M8 at every
@@ -622,6 +649,14 @@ has more than a third of the budget.
    * - run 12: as run 10, with stacks at rail ends and narrow M8 rails
      - 1.37% (estimate)
      - 1.75% (estimate)
+     - the flow's estimate
+   * - run 14: as run 12, clean rebuild
+     - 1.17% (8.2 mV)
+     - 1.15% (8.1 mV)
+     - whole sign-off (ir)
+   * - commit a682406: 0.28 um M8 straps, no M8 rail under 0.12 um
+     - 1.58% (estimate)
+     - 1.59% (estimate)
      - the flow's estimate
 
 The runs are recorded in ``runs/``. The whole sign-off of the released layout gives the figure

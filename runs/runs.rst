@@ -182,10 +182,61 @@ engine and engine to bank give the worst setup slack of those register groups.
      - 13,795
      - +339.0
      - +241.2
+   * - 14
+     - ab209d5
+     - 2
+     - clean ``make signoff``, SIGNOFF FAIL on drc
+     - +16.8
+     - 0.0
+     - +9.2
+     - 0, 0
+     - 0
+     - 13,795
+     - +339.0
+     - +241.2
 
-The SRAMs add 47,312 um2 in every run.
+The SRAMs add 47,312 um2 in every run. Up to run 10 the routed figures are those of the router's
+own extraction and timer. From run 10 again on, the final stages are extracted and timed as
+sign-off does it, one corner a session.
+
+The closure candidates since the mesh grid give these further figures. Insertion delay and skew
+are the flow's clock report (``make clock-report``), at the clock tree stage with placement
+parasitics for run 12 and at the ECO stage with extracted wires for run 14. The drop is the
+sign-off's ir check where it ran, and the flow's estimate otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Starting utilization
+     - SLVT share
+     - Insertion SS, FF (ps)
+     - Skew SS, FF (ps)
+     - SRAM offset SS, FF (ps)
+     - Drop VDD, VSS
+   * - 10
+     - 55.9%
+     - not measured
+     - 376.3, 267.4
+     - 29.0, 32.7
+     - 48.6, 22.2
+     - 2.40%, 1.69% (estimate)
+   * - 12
+     - 55.9%
+     - 2.0%
+     - 365.1, 260.5
+     - 18.8, 24.2
+     - 44.7, 22.0
+     - 1.37%, 1.75% (estimates)
+   * - 14
+     - 55.9%
+     - 2.0%
+     - 362.4, 242.7
+     - 29.9, 21.0
+     - 44.0, 32.5
+     - 1.17%, 1.15%
 
 Records: ``01_first_placement.rst``, ``02_engine_count.rst``, ``03_first_route.rst``,
 ``04_clock_trunk.rst``, ``05_routed_two_engines.rst``, ``06_first_signoff.rst``,
 ``07_second_signoff.rst``, ``09_power_mesh.rst``, ``10_timing_correlation.rst``,
-``11_rail_end_stacks.rst``.
+``11_rail_end_stacks.rst``, ``14_clean_signoff.rst``.
