@@ -6,11 +6,12 @@ ASAP7 that runs at 1.2 GHz. The chip carries eight of them behind its packet par
 tells you what the macro gives you, how to build and check its views, and what your top must
 provide at its pins, its clocks and its supply.
 
-Every figure in this guide comes from the layout of run 14 and is listed once, in the
-section "Figures of run 14" at the end, which names the step that measured it. That layout
-may still change, and its figures with it. The SRAMs have a typical Liberty view only, so every
-figure that rests on them (SRAM timing, the insertion delay of their clock pins, the power and
-the static drop) is an estimate.
+Every figure in this guide is listed once, in the section "Figures of run 15" at the end,
+which names the step that measured it. The figures come from the layout of run 15, except the
+clock report's insertion and skew, the power and the static drop, which are still those of
+run 14. The layout may still change, and its figures with it. The SRAMs have a typical Liberty
+view only, so every figure that rests on them (SRAM timing, the insertion delay of their clock
+pins, the power and the static drop) is an estimate.
 
 Hand-off views
 --------------
@@ -307,9 +308,11 @@ Known limits
 ------------
 
 * The macro is not signed off. The whole sign-off of run 14 failed drc on an M8 spacing rule
-  (M8.S.5) between narrow M8 rails and the supply straps beside them. The grid that fixes it
-  keeps every M8 rail at least 0.12 um wide, and its own whole sign-off has not finished. The
-  fix changes only M8 shapes of the supply nets, not the pins, feed straps or signal wires.
+  (M8.S.5) between narrow M8 rails and the supply straps beside them. The grid of run 15 keeps
+  every M8 rail at least 0.12 um wide to fix it, and its whole sign-off has not finished. The
+  fix changes only M8 shapes of the supply nets, not the pins or feed straps. Run 15 placed and
+  routed the macro afresh on that grid, and its signal wires and timing differ slightly from
+  those of run 14.
 * The SRAMs have a typical Liberty view only. SRAM timing is derated by 10% instead, and every
   figure that rests on the SRAMs is an estimate.
 * The clock-to-output and insertion arcs of the models carry no derate, because the model writer
@@ -324,35 +327,37 @@ Known limits
 * The hand-off constraints need ``-reference_pin``. A timer without it must place each port
   delay at the mean arrival given in the comment for the corner it times.
 
-Figures of run 14
+Figures of run 15
 -----------------
 
-The layout of run 14 and its views were built by ``make signoff`` from a clean checkout of
-commit 0f35408, with RTL ab209d5. Update this section with each new layout.
+The layout of run 15 and its views were built by ``make signoff`` from a clean checkout of
+commit 0a8d692, with RTL ab209d5. The clock report, the power and the static drop have not yet
+been measured on this layout, and their figures are those of run 14 (commit 0f35408). Update
+this section with each new layout.
 
-.. |clk_mean_ss| replace:: 340.8 ps
-.. |clk_mean_ff| replace:: 228.5 ps
-.. |pclk_mean_ss| replace:: 116.9 ps
-.. |pclk_mean_ff| replace:: 77.7 ps
-.. |clk_tree_ss| replace:: 254.8 to 357.5 ps
-.. |clk_tree_ff| replace:: 167.3 to 241.6 ps
+.. |clk_mean_ss| replace:: 341.2 ps
+.. |clk_mean_ff| replace:: 228.8 ps
+.. |pclk_mean_ss| replace:: 117.0 ps
+.. |pclk_mean_ff| replace:: 77.8 ps
+.. |clk_tree_ss| replace:: 255.2 to 357.9 ps
+.. |clk_tree_ff| replace:: 167.7 to 242.0 ps
 .. |clk_insertion_ss| replace:: 362.4 ps
 .. |clk_insertion_ff| replace:: 242.7 ps
 .. |clk_skew_ss| replace:: 29.9 ps
 .. |clk_skew_ff| replace:: 21.0 ps
-.. |pclk_tree_ss| replace:: 106.3 to 116.1 ps
-.. |pclk_tree_ff| replace:: 69.3 to 79.6 ps
-.. |read_func_ss| replace:: +19.0 ps, +25.6 ps
-.. |read_func_ff| replace:: +178.0 ps, +9.4 ps
-.. |read_shift_ss| replace:: +4,232.6 ps, +25.6 ps
-.. |read_shift_ff| replace:: +4,610.1 ps, +9.4 ps
+.. |pclk_tree_ss| replace:: 106.4 to 116.2 ps
+.. |pclk_tree_ff| replace:: 69.4 to 79.7 ps
+.. |read_func_ss| replace:: +19.0 ps, +25.8 ps
+.. |read_func_ff| replace:: +177.9 ps, +9.4 ps
+.. |read_shift_ss| replace:: +4,232.4 ps, +25.8 ps
+.. |read_shift_ff| replace:: +4,610.0 ps, +9.4 ps
 .. |hold_inputs_ss| replace:: -0.8 ps
-.. |hold_inputs_ff| replace:: -0.1 ps
-.. |read_hold_ss| replace:: 25.6 ps
+.. |hold_inputs_ff| replace:: -0.0 ps
+.. |read_hold_ss| replace:: 25.8 ps
 .. |read_hold_ff| replace:: 9.4 ps
 .. |hold_inside_ss| replace:: +32.7 ps
 .. |hold_inside_ff| replace:: +9.4 ps
-.. |setup_ss| replace:: +16.8 ps
+.. |setup_ss| replace:: +15.2 ps
 .. |hold_ff| replace:: +9.2 ps
 .. |arc_sdata_ss| replace:: +0.1 ps, -0.1 ps
 .. |arc_sdata_ff| replace:: +0.0 ps, +0.0 ps
@@ -386,7 +391,7 @@ commit 0f35408, with RTL ab209d5. Update this section with each new layout.
      - Value
      - Measured by
    * - cells without taps and fill
-     - 89,640
+     - 89,641
      - ``make views``, netlist check
    * - setup slack at SS, hold slack at FF
      - |setup_ss|, |hold_ff|
