@@ -6,10 +6,9 @@ ASAP7 that runs at 1.2 GHz. The chip carries eight of them behind its packet par
 tells you what the macro gives you, how to build and check its views, and what your top must
 provide at its pins, its clocks and its supply.
 
-Every figure in this guide is listed once, in the section "Figures of run 15" at the end,
-which names the step that measured it. The figures come from the layout of run 15, except the
-clock report's insertion and skew, the power and the static drop, which are still those of
-run 14. The layout may still change, and its figures with it. The SRAMs have a typical Liberty
+Every figure in this guide comes from the layout of run 15, the signed-off layout of release
+1.0, and is listed once, in the section "Figures of run 15" at the end, which names the step
+that measured it. The SRAMs have a typical Liberty
 view only, so every figure that rests on them (SRAM timing, the insertion delay of their clock
 pins, the power and the static drop) is an estimate.
 
@@ -300,19 +299,13 @@ sign-off configuration lists the same points as its power sources.
 
 The drop budget is 2% of the supply, 14 mV, on each rail. Sign-off measures it from the feed
 points to the macro's cells, so the whole 2% is the macro's own share, and your grid's drop down
-to the feed points comes on top of it, out of your chip's budget. In run 14 the macro took
-|ir_vdd| on VDD and |ir_vss| on VSS, both at the last symbol-bank SRAM, so about 0.8% of the
-supply, 5.8 mV, is left to your grid on each rail if the chip holds 2% in all.
+to the feed points comes on top of it, out of your chip's budget. In run 15 the macro took
+|ir_vdd| on VDD and |ir_vss| on VSS, both at the last symbol-bank SRAM, so about 0.7% of the
+supply, 5.0 mV, is left to your grid on each rail if the chip holds 2% in all.
 
 Known limits
 ------------
 
-* The macro is not signed off. The whole sign-off of run 14 failed drc on an M8 spacing rule
-  (M8.S.5) between narrow M8 rails and the supply straps beside them. The grid of run 15 keeps
-  every M8 rail at least 0.12 um wide to fix it, and its whole sign-off has not finished. The
-  fix changes only M8 shapes of the supply nets, not the pins or feed straps. Run 15 placed and
-  routed the macro afresh on that grid, and its signal wires and timing differ slightly from
-  those of run 14.
 * The SRAMs have a typical Liberty view only. SRAM timing is derated by 10% instead, and every
   figure that rests on the SRAMs is an estimate.
 * The clock-to-output and insertion arcs of the models carry no derate, because the model writer
@@ -331,9 +324,8 @@ Figures of run 15
 -----------------
 
 The layout of run 15 and its views were built by ``make signoff`` from a clean checkout of
-commit 0a8d692, with RTL ab209d5. The clock report, the power and the static drop have not yet
-been measured on this layout, and their figures are those of run 14 (commit 0f35408). Update
-this section with each new layout.
+commit 0a8d692, with RTL ab209d5, and its whole sign-off ended SIGNOFF PASS. Update this
+section with each new layout.
 
 .. |clk_mean_ss| replace:: 341.2 ps
 .. |clk_mean_ff| replace:: 228.8 ps
@@ -341,10 +333,10 @@ this section with each new layout.
 .. |pclk_mean_ff| replace:: 77.8 ps
 .. |clk_tree_ss| replace:: 255.2 to 357.9 ps
 .. |clk_tree_ff| replace:: 167.7 to 242.0 ps
-.. |clk_insertion_ss| replace:: 362.4 ps
-.. |clk_insertion_ff| replace:: 242.7 ps
+.. |clk_insertion_ss| replace:: 362.8 ps
+.. |clk_insertion_ff| replace:: 243.1 ps
 .. |clk_skew_ss| replace:: 29.9 ps
-.. |clk_skew_ff| replace:: 21.0 ps
+.. |clk_skew_ff| replace:: 21.1 ps
 .. |pclk_tree_ss| replace:: 106.4 to 116.2 ps
 .. |pclk_tree_ff| replace:: 69.4 to 79.7 ps
 .. |read_func_ss| replace:: +19.0 ps, +25.8 ps
@@ -381,8 +373,8 @@ this section with each new layout.
 .. |arc_optimism| replace:: 0.4 ps
 .. |arc_pessimism| replace:: 9.7 ps (hold of ``pwdata[0]`` at SS)
 .. |power| replace:: 131.3 mW
-.. |ir_vdd| replace:: 1.17% (8.2 mV)
-.. |ir_vss| replace:: 1.15% (8.1 mV)
+.. |ir_vdd| replace:: 1.28% (9.0 mV)
+.. |ir_vss| replace:: 1.25% (8.8 mV)
 
 .. list-table::
    :header-rows: 1
@@ -416,13 +408,13 @@ this section with each new layout.
      - timing models at a 20 ps slew
    * - ``clk`` insertion and skew among registers, SS and FF
      - |clk_insertion_ss| and |clk_skew_ss| at SS, |clk_insertion_ff| and |clk_skew_ff| at FF
-     - ``make clock-report`` on the ECO stage of run 14 with extracted wires
+     - ``make clock-report`` on the ECO stage of run 15 with extracted wires
    * - port arcs against the routed design
      - see "Timing at the ports"
      - ``make views``, port arc sessions
    * - workload power
      - |power|
-     - the sign-off's power check of run 14
+     - the sign-off's power check of run 15
    * - static drop, VDD and VSS
      - |ir_vdd|, |ir_vss|
-     - the sign-off's ir check of run 14
+     - the sign-off's ir check of run 15

@@ -9,14 +9,15 @@ committed. You rebuild every view from the tag.
 Verdict
 -------
 
-The macro is not signed off. The whole sign-off of a clean rebuild (run 14, ``make signoff`` on a
-fresh clone of commit 0f35408) ended::
+The macro is signed off. The whole sign-off of a clean rebuild (run 15, ``make signoff`` on a
+fresh clone of commit 0a8d692, RTL ab209d5) ended::
 
-    SIGNOFF FAIL rq_decoder (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rq_decoder: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Timing, the static drop, the electrical checks, LVS, the bench, coverage and mutants all passed.
-DRC failed on M8.S.5, and commit a682406 changes the supply grid's M8 shapes to remove the cause.
-The record of run 14 gives the figures, and the README's table takes them from it.
+Every project step of that run passed as well. The tag ``v1.0`` sits on the commit that records
+the run, which differs from 0a8d692 only in documentation (the README, ``doc/``, ``runs/`` and
+the layout picture). The record of run 15 gives the figures, and the README's table takes them
+from it.
 
 Building the views
 ------------------
@@ -28,8 +29,8 @@ Building the views
 
 ``make signoff`` rebuilds every stage from the RTL, writes the views to ``build/views``, runs the
 whole sign-off and the project's own checks, and writes each step's result to
-``build/checks/signoff.txt``. Run 14 took 136 minutes with ``THREADS=8`` and four sign-off jobs.
-``make gds`` followed by ``make views`` builds only the layout and the views, which took 18
+``build/checks/signoff.txt``. Run 15 took 96 minutes with ``THREADS=8`` and four sign-off jobs.
+``make gds`` followed by ``make views`` builds only the layout and the views, which took 16
 minutes of that run.
 
 .. list-table::
@@ -55,9 +56,11 @@ The integration notes say how the chip top uses them.
 Known limits
 ------------
 
-* DRC is open as above, and listed in ``signoff/pending``.
 * The SRAMs have a typical Liberty view only, so SRAM timing, the SRAM clock pins' insertion, the
-  power and the static drop are estimates.
-* One mutant survives, argued equivalent without a proof in ``tb/README.rst``.
+  power and the static drop are estimates. The kit has no layout for the four SRAM types, so the
+  GDS and the deck see only their pins.
+* One mutant survives, argued equivalent without a proof in "Decoder testbench", section
+  "Checks against the mutant check".
+* The deck judged 222 of the die's 1,110 windows, the sample that the sign-off command draws.
 * The timing models exist at SS and FF only, their delay arcs carry no derate, and they leave
   out path exceptions with ``-through`` or ``-to``.

@@ -546,30 +546,30 @@ and skew among registers at most 60 ps at both corners. The project's clock repo
 insertion, skew and offset at SS and FF.
 
 The 50 ps aim was an estimate of what the SRAM paths need. The requirement is setup and hold
-slack at every corner, and the offset is recorded as built. In run 14 (clean rebuild, ECO stage,
+slack at every corner, and the offset is recorded as built. In run 15 (clean rebuild, ECO stage,
 extracted wires) the SRAM clock pins lead the earliest of the 3,841 registers that launch into
-them by 44.0 ps at SS and 32.5 ps at FF, and sign-off meets setup and hold in every mode and
-corner with it (+16.75 ps and +9.17 ps at worst). The hold buffers that the flow adds at the SRAM
+them by 44.0 ps at SS and 32.6 ps at FF, and sign-off meets setup and hold in every mode and
+corner with it (+15.19 ps and +9.23 ps at worst). The hold buffers that the flow adds at the SRAM
 inputs make up the rest.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 14)
+   * - Figure (run 15)
      - SS
      - FF
    * - insertion delay, latest register
-     - 362.4 ps
-     - 242.7 ps
+     - 362.8 ps
+     - 243.1 ps
    * - skew among registers
      - 29.9 ps
-     - 21.0 ps
+     - 21.1 ps
    * - SRAM clock pins
-     - 263.7 to 273.1 ps
-     - 170.9 to 181.1 ps
+     - 264.2 to 273.5 ps
+     - 171.3 to 181.4 ps
    * - SRAM offset before the earliest launching register
      - 44.0 ps
-     - 32.5 ps
+     - 32.6 ps
 
 Power grid
 ----------
@@ -658,6 +658,10 @@ has more than a third of the budget.
      - 1.58% (estimate)
      - 1.59% (estimate)
      - the flow's estimate
+   * - run 15: as commit a682406, clean rebuild (released)
+     - 1.28% (9.0 mV)
+     - 1.25% (8.8 mV)
+     - whole sign-off (ir)
 
 The runs are recorded in ``runs/``. The whole sign-off of the released layout gives the figure
 that counts, in the README.

@@ -194,6 +194,18 @@ engine and engine to bank give the worst setup slack of those register groups.
      - 13,795
      - +339.0
      - +241.2
+   * - 15
+     - ab209d5
+     - 2
+     - clean ``make signoff``, SIGNOFF PASS
+     - +15.2
+     - 0.0
+     - +9.2
+     - 0, 0
+     - 0
+     - 13,795
+     - +338.8
+     - +241.1
 
 The SRAMs add 47,312 um2 in every run. Up to run 10 the routed figures are those of the router's
 own extraction and timer. From run 10 again on, the final stages are extracted and timed as
@@ -201,7 +213,7 @@ sign-off does it, one corner a session.
 
 The closure candidates since the mesh grid give these further figures. Insertion delay and skew
 are the flow's clock report (``make clock-report``), at the clock tree stage with placement
-parasitics for run 12 and at the ECO stage with extracted wires for run 14. The drop is the
+parasitics for run 12 and at the ECO stage with extracted wires for runs 14 and 15. The drop is the
 sign-off's ir check where it ran, and the flow's estimate otherwise.
 
 .. list-table::
@@ -235,8 +247,15 @@ sign-off's ir check where it ran, and the flow's estimate otherwise.
      - 29.9, 21.0
      - 44.0, 32.5
      - 1.17%, 1.15%
+   * - 15
+     - 55.9%
+     - 2.0%
+     - 362.8, 243.1
+     - 29.9, 21.1
+     - 44.0, 32.6
+     - 1.28%, 1.25%
 
 Records: ``01_first_placement.rst``, ``02_engine_count.rst``, ``03_first_route.rst``,
 ``04_clock_trunk.rst``, ``05_routed_two_engines.rst``, ``06_first_signoff.rst``,
 ``07_second_signoff.rst``, ``09_power_mesh.rst``, ``10_timing_correlation.rst``,
-``11_rail_end_stacks.rst``, ``14_clean_signoff.rst``.
+``11_rail_end_stacks.rst``, ``14_clean_signoff.rst``, ``15_release_signoff.rst``.
