@@ -8,9 +8,9 @@ provide at its pins, its clocks and its supply.
 
 Every figure in this guide comes from the layout of run 15, the signed-off layout of release
 1.0, and is listed once, in the section "Figures of run 15" at the end, which names the step
-that measured it. The SRAMs have a typical Liberty
-view only, so every figure that rests on them (SRAM timing, the insertion delay of their clock
-pins, the power and the static drop) is an estimate.
+that measured it. The SRAMs have a typical Liberty view only, so every figure that rests on them
+(SRAM timing, the insertion delay of their clock pins, the power and the static drop) is an
+estimate.
 
 Hand-off views
 --------------
@@ -58,9 +58,14 @@ registers, and place it there with a procedure of the sign-off command that you 
 hand-off constraints replace it with its result: each port delay names the register nearest the
 mean arrival of its clock as its reference pin, and a comment gives the mean arrival in ps at SS
 and FF. They also make the clocks propagated. Read them with the netlist, one corner's
-parasitics and the kit's Liberty and LEF files, and you time the macro as sign-off does, with
-the slack of the table below. Your timer must accept ``-reference_pin`` on ``set_input_delay``
-and ``set_output_delay``.
+parasitics and the kit's Liberty and LEF files, and OpenSTA gives the slack of the table below.
+Your timer must accept ``-reference_pin`` on ``set_input_delay`` and ``set_output_delay``.
+
+This read is not exactly sign-off's. Sign-off's worst setup slack at SS is |signoff_setup|, on
+the path from ``m_axis_tready`` to the enable of the egress data clock gate
+(``u_egress.u_data_gate.u_cell/ENA``). The hand-off read gives |handoff_tready| on that path,
+and its worst is a register path inside the macro. The gap on this input path has not been
+explained, so allow for it at ``m_axis_tready``.
 
 .. list-table::
    :header-rows: 1
@@ -306,6 +311,9 @@ supply, 5.0 mV, is left to your grid on each rail if the chip holds 2% in all.
 Known limits
 ------------
 
+* The hand-off read of mode ``func`` at SS is 6.2 ps more optimistic than sign-off on the path
+  from ``m_axis_tready`` to the egress data clock gate, as "Hand-off views" says, for a reason
+  not yet found.
 * The SRAMs have a typical Liberty view only. SRAM timing is derated by 10% instead, and every
   figure that rests on the SRAMs is an estimate.
 * The clock-to-output and insertion arcs of the models carry no derate, because the model writer
@@ -350,6 +358,8 @@ section with each new layout.
 .. |hold_inside_ss| replace:: +32.7 ps
 .. |hold_inside_ff| replace:: +9.4 ps
 .. |setup_ss| replace:: +15.2 ps
+.. |signoff_setup| replace:: +15.19 ps
+.. |handoff_tready| replace:: +21.4 ps
 .. |hold_ff| replace:: +9.2 ps
 .. |arc_sdata_ss| replace:: +0.1 ps, -0.1 ps
 .. |arc_sdata_ff| replace:: +0.0 ps, +0.0 ps
@@ -382,7 +392,7 @@ section with each new layout.
    * - Figure
      - Value
      - Measured by
-   * - cells without taps and fill
+   * - cells without taps and fill, the 20 SRAMs included
      - 89,641
      - ``make views``, netlist check
    * - setup slack at SS, hold slack at FF
@@ -391,6 +401,10 @@ section with each new layout.
    * - slack of the hand-off constraints
      - see "Hand-off views"
      - ``make views``, new timer sessions
+   * - setup slack from ``m_axis_tready`` to the egress data gate at SS, sign-off and hand-off
+     - |signoff_setup|, |handoff_tready|
+     - the sign-off's slack check of run 15, and one OpenSTA session on run 15's ``func`` views
+       read as ``make views`` reads them, with ``report_checks -from`` the port
    * - hold slack inside the macro, SS and FF
      - |hold_inside_ss|, |hold_inside_ff|
      - ``make views``, model sessions

@@ -60,7 +60,9 @@ Known limits
   power and the static drop are estimates. The kit has no layout for the four SRAM types, so the
   GDS and the deck see only their pins.
 * One mutant survives, argued equivalent without a proof in "Decoder testbench", section
-  "Checks against the mutant check".
+  "Mutants that no test reaches".
 * The deck judged 222 of the die's 1,110 windows, the sample that the sign-off command draws.
+* The hand-off views read 6.2 ps more setup slack at SS than sign-off on the path from
+  ``m_axis_tready`` to the egress data clock gate, for a reason not yet found.
 * The timing models exist at SS and FF only, their delay arcs carry no derate, and they leave
   out path exceptions with ``-through`` or ``-to``.

@@ -437,7 +437,7 @@ bank pair accesses, a chain term one. The rates in the first column are the desi
 the units.
 
 The bench measures 57,966 cycles and 41.40% at four engines (RTL 925b020) and 70,167 cycles and
-68.41% at two engines (RTL f0e26b6).
+68.41% at two engines (run 15, RTL ab209d5).
 
 Capacity
 --------
@@ -663,7 +663,7 @@ has more than a third of the budget.
      - 1.25% (8.8 mV)
      - whole sign-off (ir)
 
-The runs are recorded in ``runs/``. The whole sign-off of the released layout gives the figure
+The runs are recorded in the runs table and its records. The whole sign-off of the released layout gives the figure
 that counts, in the README.
 
 Timing budgets

@@ -27,6 +27,25 @@ The check that failed in run 14, and the drop on the changed grid::
             drop/VDD: 1.2806 % (at most 2), 8.96 mV at u_bank7.u_sram.u_macro (349.751, 44.28)
             drop/VSS: 1.2507 % (at most 2), 8.76 mV at u_bank7.u_sram.u_macro (349.751, 44.28)
 
+The checks that were open before run 14 passed again::
+
+    PASS  electrical   13 of 13 items passed, 2497 s
+    PASS  slack        39 of 39 items passed, 2499 s
+            setup/func/SS: 0.015185 ns (at least 0), m_axis_tready to u_egress.u_data_gate.u_cell/ENA
+            hold/func/FF: 0.009231 ns (at least 0), scan_in[15] to u_apb.prdata[23]$_DFFE_PP_/SI
+    PASS  clocks       16 of 16 items passed, 3745 s
+    PASS  constrained  19 of 19 items passed, 3745 s
+    PASS  sdc          21 of 21 items passed, 3746 s
+
+The flow's clock report on the ECO stage, with extracted wires::
+
+    clock_report: slow  registers  16889  insertion  362.8 ps  mean  350.1 ps  skew  29.9 ps
+    clock_report: slow  SRAM clock pins  264.2 to  273.5 ps, spread   9.4 ps
+    clock_report: slow  SRAM offset  44.0 ps before the earliest of 3841 launching registers (317.5 ps)
+    clock_report: fast  registers  16889  insertion  243.1 ps  mean  233.4 ps  skew  21.1 ps
+    clock_report: fast  SRAM clock pins  171.3 to  181.4 ps, spread  10.1 ps
+    clock_report: fast  SRAM offset  32.6 ps before the earliest of 3841 launching registers (213.9 ps)
+
 The project's steps (``build/checks/signoff.txt``)::
 
     rebuild          passed     705 s
@@ -122,6 +141,6 @@ What the run did not cover
 * The four SRAM types have no layout in the kit. The GDS and the deck take them as their LEF
   pins, and their timing and power rest on typical-only views, so those figures are estimates.
 * One mutant survives (``u_peel.append3_valid`` stuck at 0 in ``build_idle``), argued equivalent
-  in "Decoder testbench", section "Checks against the mutant check", without a proof.
+  in "Decoder testbench", section "Mutants that no test reaches", without a proof.
 * ``runs/signoff.csv`` still holds the figures recorded from run 07. The record check found every
   figure of this run within its tolerance of them.

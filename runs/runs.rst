@@ -20,7 +20,7 @@ engine and engine to bank give the worst setup slack of those register groups.
      - TNS (ns)
      - Hold (ps)
      - Overflow, die and crossbar
-     - DRC
+     - Router violations
      - Cell area (um2)
      - Bank to engine (ps)
      - Engine to bank (ps)
