@@ -43,7 +43,7 @@ include tools/flow.mk
 # Run the flow through detailed routing by default
 .DEFAULT_GOAL := route
 
-.PHONY: synth units floorplan place cts groute route fill eco gds picture clean-flow check-floorplan scan-shift clock-report grid-report run FORCE
+.PHONY: synth units floorplan place cts groute route fill eco gds picture clean-flow check-floorplan scan-shift clock-report grid-report sram-cuts run FORCE
 
 synth: $(NETLIST)
 
@@ -226,6 +226,13 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	if [ $$status -ne 0 ] || grep -q "FAIL\|rror" $(CLOCK_REPORT); then \
 	  echo "clock-report: FAIL at $(CLOCK_STAGE), see $(FLOW_DIR)/logs/clock_slow.log and clock_fast.log"; exit 1; \
 	fi
+
+# Count the cuts on the SRAMs' M4 supply pins
+CUTS_STAGE ?= 7_1_eco
+sram-cuts: $(FLOW_DIR)/$(CUTS_STAGE).odb
+	mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	SUPPLY_DB=$(FLOW_DIR)/$(CUTS_STAGE).odb $(LAYOUT) -log $(FLOW_DIR)/logs/sram_cuts.log scripts/sram_supply_cuts.tcl > /dev/null
+	grep "^sram_supply_cuts:" $(FLOW_DIR)/logs/sram_cuts.log | tee $(FLOW_DIR)/reports/sram_supply_cuts_$(CUTS_STAGE).txt
 
 # Netlists are written beside the stage databases
 $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb ;

@@ -131,6 +131,53 @@ the RTL, so its signal wires differ slightly from run 14's. Before the ECO stage
 -6.9 ps (the fill stage's report). The ECO stage resized 16 cells and added 101 hold buffers,
 and the flow's report and sign-off then agree to 0.1 ps.
 
+SRAM supply connections
+-----------------------
+
+The worst node of run 06 lay at an SRAM (509 mV at ``u_peel.u_bi0``). ``make sram-cuts`` counts,
+on this layout, the V4 cuts of each supply net that land inside each SRAM's M4 supply pin shapes.
+Every pin shape of every SRAM is reached. The drop at each SRAM is the sign-off's ir check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - M4 pin shapes, VDD and VSS
+     - V4 cuts, VDD and VSS
+     - Drop, VDD and VSS (mV)
+   * - ``u_bank3``, ``u_bank7`` (east column)
+     - 109, 110
+     - 872, 880
+     - 8.81 to 8.96, 8.58 to 8.76
+   * - ``u_bank2``, ``u_bank6``
+     - 109, 110
+     - 872, 880
+     - 7.10 to 7.38, 6.89 to 7.25
+   * - ``u_bank0``, ``u_bank1``, ``u_bank4``, ``u_bank5``
+     - 109, 110
+     - 1,090, 880
+     - 4.63 to 4.90, 5.36 to 5.79
+   * - ``u_dm0`` to ``u_dm3``
+     - 109, 110
+     - 872, 880 or 1,100
+     - 3.61 to 4.37, 4.06 to 5.00
+   * - ``u_bi0`` to ``u_bi3``
+     - 109, 110
+     - 436, 440
+     - 4.35 to 7.08, 3.67 to 7.19
+   * - ``u_bk0``, ``u_bk1``
+     - 55, 55
+     - 220, 220
+     - 6.18 to 7.32, 7.01 to 7.95
+   * - ``u_cr0``, ``u_cr1``
+     - 217, 217
+     - 868 or 1,302
+     - 2.74 to 4.97, 3.30 to 5.43
+
+The drop does not follow the cut count. It follows mostly the distance to the feed points: the last
+column of the 50 um feed grid lies at x = 328 um, and the east symbol banks sit beyond it, at
+x = 350 um, on the east edge.
+
 What the run did not cover
 --------------------------
 
