@@ -43,6 +43,14 @@ switch $view {
 read_db $flow_dir/7_1_eco.odb
 puts "views: opened 7_1_eco for $view"
 
+# Take the parasitics that the flow extracted as sign-off does
+# The router's own extraction gives the clock trunk about twice the capacitance and a third of
+# the resistance of sign-off's, which moved the port budgets and the models' clock arcs.
+set flow_spef $flow_dir/7_1_eco.spef
+if {$view ne "abstract" && ![file exists $flow_spef]} {
+  error "views: $flow_spef is missing, the ECO stage was not extracted"
+}
+
 # Worst hold slack of the paths inside, from the inputs and to the outputs
 proc worst_hold {paths} {
   set path [lindex $paths 0]
@@ -82,10 +90,8 @@ if {$view eq "abstract"} {
   puts "views: wrote $design.v"
 } elseif {$view in {func shift}} {
   # Time the routed wires at both corners
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $views_dir/logs/${view}_constraints.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $views_dir/logs/${view}_constraints.spef
+    read_spef -corner $corner $flow_spef
   }
 
   # Place the port budgets as the constraints do
@@ -152,9 +158,8 @@ if {$view eq "abstract"} {
   close $handoff
   puts "views: wrote ${design}_$view.sdc"
 } else {
-  # Extract the routed wires
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $views_dir/${design}_$view.spef
+  # Hand over the flow's parasitics of the routed layout
+  file copy -force $flow_spef $views_dir/${design}_$view.spef
   read_spef $views_dir/${design}_$view.spef
   puts "views: wrote ${design}_$view.spef"
 
