@@ -20,10 +20,15 @@ source $::env(RC_FILE)
 set_wire_rc -clock -layer M5
 
 # Time the wires as the stage left them
+# Extracted wires are the flow's extraction of the stage, made as sign-off makes its own, since
+# the router's extraction gives the clock trunk about twice the capacitance and a third of the
+# resistance.
 if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extracted"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(FLOW_DIR)/reports/clock_$corner.spef
-  read_spef $::env(FLOW_DIR)/reports/clock_$corner.spef
+  if {![file exists $::env(FLOW_DIR)/$stage.spef]} {
+    puts "clock_report: FAIL $stage has no extracted parasitics"
+    exit 1
+  }
+  read_spef $::env(FLOW_DIR)/$stage.spef
 } elseif {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global_route"} {
   estimate_parasitics -global_routing
 } else {
