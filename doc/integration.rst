@@ -41,7 +41,7 @@ written again only when its script, the constraints or the layout change.
      - the routed netlist without taps and fill
    * - parasitics
      - ``rq_decoder_ss.spef``, ``rq_decoder_ff.spef``
-     - the routed wires, extracted with the kit's rules
+     - the flow's extraction of the routed wires, with the kit's rules
    * - timing models
      - ``rq_decoder_ss.lib``, ``rq_decoder_ff.lib``
      - port arcs and clock insertion at SS and FF
@@ -49,9 +49,14 @@ written again only when its script, the constraints or the layout change.
      - ``rq_decoder_func.sdc``, ``rq_decoder_shift.sdc``
      - the constraints of modes ``func`` and ``shift``, resolved on the routed layout
 
-The two parasitics files are the same extraction, since the kit's extraction rules have a single
-corner. The abstract blocks M1 to M9 over the whole macro, so your router reaches the macro only
-at its pins.
+The parasitics files are the flow's extraction of the routed layout, made as sign-off makes its
+own (see the run record "Run 10: timing correlation between the flow and sign-off"). On the
+layout of run 15 the file equals sign-off's SPEF apart from its date. The timing models and the
+hand-off constraints are written on the same extraction. Earlier views carried the router's own
+extraction, which gives the clock trunk about twice the capacitance and a third of the
+resistance. The two parasitics files are the same extraction, since the kit's extraction rules
+have a single corner. The abstract blocks M1 to M9 over the whole macro, so your router reaches
+the macro only at its pins.
 
 The constraints in ``constraints/`` count every port budget from the mean clock arrival at the
 registers, and place it there with a procedure of the sign-off command that you don't have. The
@@ -61,11 +66,15 @@ and FF. They also make the clocks propagated. Read them with the netlist, one co
 parasitics and the kit's Liberty and LEF files, and OpenSTA gives the slack of the table below.
 Your timer must accept ``-reference_pin`` on ``set_input_delay`` and ``set_output_delay``.
 
-This read is not exactly sign-off's. Sign-off's worst setup slack at SS is |signoff_setup|, on
-the path from ``m_axis_tready`` to the enable of the egress data clock gate
+This read is close to sign-off's but not exact. Sign-off's worst setup slack at SS is
+|signoff_setup|, on the path from ``m_axis_tready`` to the enable of the egress data clock gate
 (``u_egress.u_data_gate.u_cell/ENA``). The hand-off read gives |handoff_tready| on that path,
-and its worst is a register path inside the macro. The gap on this input path has not been
-explained, so allow for it at ``m_axis_tready``.
+which is also its worst at SS. The gap of |tready_gap| comes from the register that the port
+budgets of ``clk`` count from. The session that writes the hand-off constraints picks
+``u_dispatch.chain_row[0][1]$_DFFE_PP_``, which the hand-off read reaches at
+|reference_handoff| at SS, and sign-off picks ``u_dense.u_gauss.next_column[4]$_DFFE_PP_``,
+which sign-off reaches at |reference_signoff|. The rest of the path times the same in both.
+Allow for the gap at ``m_axis_tready``.
 
 .. list-table::
    :header-rows: 1
@@ -174,9 +183,11 @@ path, against the slew at the pin:
 The mean arrivals are those of the hand-off constraints, with the ``BUFx4`` driving cell of the
 constraints on the clock pin. The tree paths are read from the models at a 20 ps slew at the pin.
 The shortest path of ``clk`` is that of the SRAM clock pins, which are clocked ahead of the
-registers on a branch of their own. The flow's clock report, with the same driving cell and
-without derates, gives the latest register of ``clk`` at |clk_insertion_ss| at SS and
-|clk_insertion_ff| at FF, with |clk_skew_ss| and |clk_skew_ff| of skew among the registers.
+registers on a branch of their own. The flow's clock report still times the router's own
+extraction, on which the tree is faster than on the hand-off parasitics, so its figures are lower
+than the models'. With the same driving cell and without derates, it gives the latest register
+of ``clk`` at |clk_insertion_ss| at SS and |clk_insertion_ff| at FF, with |clk_skew_ss| and
+|clk_skew_ff| of skew among the registers.
 
 Resets
 ------
@@ -311,9 +322,10 @@ supply, 5.0 mV, is left to your grid on each rail if the chip holds 2% in all.
 Known limits
 ------------
 
-* The hand-off read of mode ``func`` at SS is 6.2 ps more optimistic than sign-off on the path
-  from ``m_axis_tready`` to the egress data clock gate, as "Hand-off views" says, for a reason
-  not yet found.
+* The hand-off read of mode ``func`` at SS is |tready_gap| more optimistic than sign-off on the
+  path from ``m_axis_tready`` to the egress data clock gate, because the hand-off constraints
+  count the port budgets of ``clk`` from another register than sign-off does, as "Hand-off
+  views" says.
 * The SRAMs have a typical Liberty view only. SRAM timing is derated by 10% instead, and every
   figure that rests on the SRAMs is an estimate.
 * The clock-to-output and insertion arcs of the models carry no derate, because the model writer
@@ -331,57 +343,64 @@ Known limits
 Figures of run 15
 -----------------
 
-The layout of run 15 and its views were built by ``make signoff`` from a clean checkout of
-commit 0a8d692, with RTL ab209d5, and its whole sign-off ended SIGNOFF PASS. Update this
+The layout of run 15 was built by ``make signoff`` from a clean checkout of commit 0a8d692, with
+RTL ab209d5, and its whole sign-off ended SIGNOFF PASS. Its views were then built again on the
+same layout with the views script of commit e8471e1, which hands over the flow's extraction, and
+the checks of ``make views`` pass on them. The figures of the views, the hand-off reads, the
+port arcs and the netlist check come from that build. The flow's ECO report, the clock report,
+the power and the static drop are those of run 15 and were not measured again. Update this
 section with each new layout.
 
-.. |clk_mean_ss| replace:: 341.2 ps
-.. |clk_mean_ff| replace:: 228.8 ps
-.. |pclk_mean_ss| replace:: 117.0 ps
-.. |pclk_mean_ff| replace:: 77.8 ps
-.. |clk_tree_ss| replace:: 255.2 to 357.9 ps
-.. |clk_tree_ff| replace:: 167.7 to 242.0 ps
+.. |clk_mean_ss| replace:: 364.5 ps
+.. |clk_mean_ff| replace:: 258.0 ps
+.. |pclk_mean_ss| replace:: 117.3 ps
+.. |pclk_mean_ff| replace:: 78.1 ps
+.. |clk_tree_ss| replace:: 258.2 to 381.5 ps
+.. |clk_tree_ff| replace:: 187.8 to 274.1 ps
 .. |clk_insertion_ss| replace:: 362.8 ps
 .. |clk_insertion_ff| replace:: 243.1 ps
 .. |clk_skew_ss| replace:: 29.9 ps
 .. |clk_skew_ff| replace:: 21.1 ps
-.. |pclk_tree_ss| replace:: 106.4 to 116.2 ps
-.. |pclk_tree_ff| replace:: 69.4 to 79.7 ps
-.. |read_func_ss| replace:: +19.0 ps, +25.8 ps
-.. |read_func_ff| replace:: +177.9 ps, +9.4 ps
-.. |read_shift_ss| replace:: +4,232.4 ps, +25.8 ps
-.. |read_shift_ff| replace:: +4,610.0 ps, +9.4 ps
-.. |hold_inputs_ss| replace:: -0.8 ps
-.. |hold_inputs_ff| replace:: -0.0 ps
-.. |read_hold_ss| replace:: 25.8 ps
-.. |read_hold_ff| replace:: 9.4 ps
-.. |hold_inside_ss| replace:: +32.7 ps
+.. |pclk_tree_ss| replace:: 106.7 to 116.2 ps
+.. |pclk_tree_ff| replace:: 69.8 to 80.0 ps
+.. |read_func_ss| replace:: +17.3 ps, +24.7 ps
+.. |read_func_ff| replace:: +171.9 ps, +9.2 ps
+.. |read_shift_ss| replace:: +4,244.7 ps, +24.7 ps
+.. |read_shift_ff| replace:: +4,615.5 ps, +9.2 ps
+.. |hold_inputs_ss| replace:: -1.3 ps
+.. |hold_inputs_ff| replace:: -0.7 ps
+.. |read_hold_ss| replace:: 24.7 ps
+.. |read_hold_ff| replace:: 9.2 ps
+.. |hold_inside_ss| replace:: +32.1 ps
 .. |hold_inside_ff| replace:: +9.4 ps
 .. |setup_ss| replace:: +15.2 ps
 .. |signoff_setup| replace:: +15.19 ps
-.. |handoff_tready| replace:: +21.4 ps
+.. |handoff_tready| replace:: +17.3 ps
+.. |tready_gap| replace:: 2.1 ps
+.. |reference_handoff| replace:: 392.4 ps
+.. |reference_signoff| replace:: 394.6 ps
 .. |hold_ff| replace:: +9.2 ps
-.. |arc_sdata_ss| replace:: +0.1 ps, -0.1 ps
+.. |arc_sdata_ss| replace:: +0.1 ps, -0.0 ps
 .. |arc_sdata_ff| replace:: +0.0 ps, +0.0 ps
-.. |arc_svalid_ss| replace:: +0.8 ps, -0.0 ps
-.. |arc_svalid_ff| replace:: +0.0 ps, -0.1 ps
+.. |arc_svalid_ss| replace:: +0.7 ps, -0.0 ps
+.. |arc_svalid_ff| replace:: -0.0 ps, -0.1 ps
 .. |arc_paddr_ss| replace:: +0.9 ps, -0.1 ps
-.. |arc_paddr_ff| replace:: +0.3 ps, +0.0 ps
-.. |arc_pwdata_ss| replace:: +6.0 ps, +9.7 ps
-.. |arc_pwdata_ff| replace:: +2.3 ps, +4.7 ps
-.. |arc_mdata_ss| replace:: +0.1 ps, -0.3 ps
+.. |arc_paddr_ff| replace:: +0.3 ps, -0.0 ps
+.. |arc_pwdata_ss| replace:: +6.0 ps, +10.6 ps
+.. |arc_pwdata_ff| replace:: +2.2 ps, +5.4 ps
+.. |arc_mdata_ss| replace:: +0.1 ps, -0.2 ps
 .. |arc_mdata_ff| replace:: +0.2 ps, -0.1 ps
-.. |arc_mvalid_ss| replace:: -0.4 ps, -0.4 ps
-.. |arc_mvalid_ff| replace:: -0.2 ps, -0.1 ps
-.. |arc_prdata_ss| replace:: -0.0 ps, -0.1 ps
+.. |arc_mvalid_ss| replace:: -0.2 ps, -0.2 ps
+.. |arc_mvalid_ff| replace:: -0.1 ps, -0.3 ps
+.. |arc_prdata_ss| replace:: +0.1 ps, -0.2 ps
 .. |arc_prdata_ff| replace:: +0.1 ps, -0.1 ps
-.. |arc_pready_ss| replace:: -0.1 ps, -0.2 ps
-.. |arc_pready_ff| replace:: +0.1 ps, -0.1 ps
-.. |arc_derate_ss| replace:: 12.2 to 31.5 ps
-.. |arc_derate_ff| replace:: 6.8 to 19.0 ps
-.. |arc_early_gap| replace:: 28.0 ps
-.. |arc_optimism| replace:: 0.4 ps
-.. |arc_pessimism| replace:: 9.7 ps (hold of ``pwdata[0]`` at SS)
+.. |arc_pready_ss| replace:: -0.1 ps, -0.1 ps
+.. |arc_pready_ff| replace:: +0.1 ps, -0.0 ps
+.. |arc_derate_ss| replace:: 12.0 to 32.5 ps
+.. |arc_derate_ff| replace:: 6.8 to 20.4 ps
+.. |arc_early_gap| replace:: 29.1 ps
+.. |arc_optimism| replace:: 0.2 ps
+.. |arc_pessimism| replace:: 10.6 ps (hold of ``pwdata[0]`` at SS)
 .. |power| replace:: 131.3 mW
 .. |ir_vdd| replace:: 1.28% (9.0 mV)
 .. |ir_vss| replace:: 1.25% (8.8 mV)
@@ -403,8 +422,13 @@ section with each new layout.
      - ``make views``, new timer sessions
    * - setup slack from ``m_axis_tready`` to the egress data gate at SS, sign-off and hand-off
      - |signoff_setup|, |handoff_tready|
-     - the sign-off's slack check of run 15, and one OpenSTA session on run 15's ``func`` views
-       read as ``make views`` reads them, with ``report_checks -from`` the port
+     - the sign-off's slack check of run 15, and one OpenSTA session on the ``func`` views built
+       again on run 15's layout, read as ``make views`` reads them, with ``report_checks -from``
+       the port
+   * - clock arrival at the register that the budgets of ``clk`` count from, at SS, hand-off and
+       sign-off
+     - |reference_handoff|, |reference_signoff|
+     - the same OpenSTA session, and the sign-off's setup report of mode ``func`` at SS in run 15
    * - hold slack inside the macro, SS and FF
      - |hold_inside_ss|, |hold_inside_ff|
      - ``make views``, model sessions
@@ -422,7 +446,7 @@ section with each new layout.
      - timing models at a 20 ps slew
    * - ``clk`` insertion and skew among registers, SS and FF
      - |clk_insertion_ss| and |clk_skew_ss| at SS, |clk_insertion_ff| and |clk_skew_ff| at FF
-     - ``make clock-report`` on the ECO stage of run 15 with extracted wires
+     - ``make clock-report`` on the ECO stage of run 15, on the router's own extraction
    * - port arcs against the routed design
      - see "Timing at the ports"
      - ``make views``, port arc sessions

@@ -62,7 +62,11 @@ Known limits
 * One mutant survives, argued equivalent without a proof in "Decoder testbench", section
   "Mutants that no test reaches".
 * The deck judged 222 of the die's 1,110 windows, the sample that the sign-off command draws.
-* The hand-off views read 6.2 ps more setup slack at SS than sign-off on the path from
-  ``m_axis_tready`` to the egress data clock gate, for a reason not yet found.
+* The hand-off views built from the tag read 6.2 ps more setup slack at SS than sign-off on the
+  path from ``m_axis_tready`` to the egress data clock gate, and carry the router's own
+  extraction. Views built with commit e8471e1 or later carry the flow's extraction, as sign-off
+  makes it, and read 2.1 ps more on the layout of run 15. That gap comes from the register that
+  the port budgets of ``clk`` count from, which the clock reaches earlier in the hand-off
+  constraints than in sign-off.
 * The timing models exist at SS and FF only, their delay arcs carry no derate, and they leave
   out path exceptions with ``-through`` or ``-to``.
