@@ -104,8 +104,8 @@ the final status and the run or test that shows it.
      - The offset is set at FF against the earliest launching register. Remaining hold buffers
        are budgeted in the cell count.
      - clock report of the project's own script at SS and FF, hold buffer count after repair
-     - closed, offset 44.0 ps at SS and 32.6 ps at FF as built, with hold met at every corner
-       in the whole sign-off of run 15 (+9.23 ps at worst)
+     - closed, offset 53.7 ps at SS and 29.5 ps at FF as built, with hold met at every corner
+       in the whole sign-off of run 17 (+9.35 ps at worst)
    * - R12
      - After a parameter failure or a core reset, the next decode took the old block's input as
        its own: the parser still held block A's sub-symbols up to A's tlast.

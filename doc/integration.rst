@@ -6,8 +6,8 @@ ASAP7 that runs at 1.2 GHz. The chip carries eight of them behind its packet par
 tells you what the macro gives you, how to build and check its views, and what your top must
 provide at its pins, its clocks and its supply.
 
-Every figure in this guide comes from the layout of run 15, the signed-off layout of release
-1.0, and is listed once, in the section "Figures of run 15" at the end, which names the step
+Every figure in this guide comes from the layout of run 17, the signed-off layout of release
+1.0, and is listed once, in the section "Figures of run 17" at the end, which names the step
 that measured it. The SRAMs have a typical Liberty view only, so every figure that rests on them
 (SRAM timing, the insertion delay of their clock pins, the power and the static drop) is an
 estimate.
@@ -51,7 +51,7 @@ written again only when its script, the constraints or the layout change.
 
 The parasitics files are the flow's extraction of the routed layout, made as sign-off makes its
 own (see the run record "Run 10: timing correlation between the flow and sign-off"). On the
-layout of run 15 the file equals sign-off's SPEF apart from its date. The timing models and the
+layout of run 17 the file equals sign-off's SPEF apart from its date. The timing models and the
 hand-off constraints are written on the same extraction. Earlier views carried the router's own
 extraction, which gives the clock trunk about twice the capacitance and a third of the
 resistance. The two parasitics files are the same extraction, since the kit's extraction rules
@@ -71,8 +71,8 @@ This read is close to sign-off's but not exact. Sign-off's worst setup slack at 
 (``u_egress.u_data_gate.u_cell/ENA``). The hand-off read gives |handoff_tready| on that path,
 which is also its worst at SS. The gap of |tready_gap| comes from the register that the port
 budgets of ``clk`` count from. The session that writes the hand-off constraints picks
-``u_dispatch.chain_row[0][1]$_DFFE_PP_``, which the hand-off read reaches at
-|reference_handoff| at SS, and sign-off picks ``u_dense.u_gauss.next_column[4]$_DFFE_PP_``,
+``u_dispatch.queue_term[0][0][2]$_DFFE_PP_``, which the hand-off read reaches at
+|reference_handoff| at SS, and sign-off picks ``u_bank2.read_data[145]$_DFF_P_``,
 which sign-off reaches at |reference_signoff|. The rest of the path times the same in both.
 Allow for the gap at ``m_axis_tready``.
 
@@ -183,11 +183,11 @@ path, against the slew at the pin:
 The mean arrivals are those of the hand-off constraints, with the ``BUFx4`` driving cell of the
 constraints on the clock pin. The tree paths are read from the models at a 20 ps slew at the pin.
 The shortest path of ``clk`` is that of the SRAM clock pins, which are clocked ahead of the
-registers on a branch of their own. The flow's clock report still times the router's own
-extraction, on which the tree is faster than on the hand-off parasitics, so its figures are lower
-than the models'. With the same driving cell and without derates, it gives the latest register
-of ``clk`` at |clk_insertion_ss| at SS and |clk_insertion_ff| at FF, with |clk_skew_ss| and
-|clk_skew_ff| of skew among the registers.
+registers on a branch of their own. The flow's clock report times the same extraction as the
+hand-off parasitics. With the same driving cell and without derates, it gives the latest
+register of ``clk`` at |clk_insertion_ss| at SS and |clk_insertion_ff| at FF, with |clk_skew_ss|
+and |clk_skew_ff| of skew among the registers, inside the 380 ps and 60 ps that the
+requirements allow.
 
 Resets
 ------
@@ -295,8 +295,8 @@ macro's own derated timing.
 
 The sessions that write the models time the macro with no driving cell, and there the worst
 input hold reads |hold_inputs_ss| at SS and |hold_inputs_ff| at FF, on ``scan_in[15]`` into the
-first register of chain 15. That is the hold need that the models state for this input, not a
-miss inside the macro. With the driving cell of the constraints the macro meets hold at every
+first register of chain 15, so every input meets hold inside the macro even without a driving
+cell. With the driving cell of the constraints the macro meets hold at every
 port, by at least |read_hold_ss| at SS and |read_hold_ff| at FF.
 
 Power
@@ -315,7 +315,7 @@ sign-off configuration lists the same points as its power sources.
 
 The drop budget is 2% of the supply, 14 mV, on each rail. Sign-off measures it from the feed
 points to the macro's cells, so the whole 2% is the macro's own share, and your grid's drop down
-to the feed points comes on top of it, out of your chip's budget. In run 15 the macro took
+to the feed points comes on top of it, out of your chip's budget. In run 17 the macro took
 |ir_vdd| on VDD and |ir_vss| on VSS, both at the last symbol-bank SRAM, so about 0.7% of the
 supply, 5.0 mV, is left to your grid on each rail if the chip holds 2% in all.
 
@@ -340,66 +340,62 @@ Known limits
 * The hand-off constraints need ``-reference_pin``. A timer without it must place each port
   delay at the mean arrival given in the comment for the corner it times.
 
-Figures of run 15
+Figures of run 17
 -----------------
 
-The layout of run 15 was built by ``make signoff`` from a clean checkout of commit 0a8d692, with
-RTL ab209d5, and its whole sign-off ended SIGNOFF PASS. Its views were then built again on the
-same layout with the views script of commit e8471e1, which hands over the flow's extraction, and
-the checks of ``make views`` pass on them. The figures of the views, the hand-off reads, the
-port arcs and the netlist check come from that build. The flow's ECO report, the clock report,
-the power and the static drop are those of run 15 and were not measured again. Update this
+The layout of run 17 and its views were built by ``make signoff`` from a clean checkout of
+commit 0b30a2d, with RTL ab209d5, and its whole sign-off ended SIGNOFF PASS. Update this
 section with each new layout.
 
-.. |clk_mean_ss| replace:: 364.5 ps
-.. |clk_mean_ff| replace:: 258.0 ps
-.. |pclk_mean_ss| replace:: 117.3 ps
-.. |pclk_mean_ff| replace:: 78.1 ps
-.. |clk_tree_ss| replace:: 258.2 to 381.5 ps
-.. |clk_tree_ff| replace:: 187.8 to 274.1 ps
-.. |clk_insertion_ss| replace:: 362.8 ps
-.. |clk_insertion_ff| replace:: 243.1 ps
-.. |clk_skew_ss| replace:: 29.9 ps
-.. |clk_skew_ff| replace:: 21.1 ps
-.. |pclk_tree_ss| replace:: 106.7 to 116.2 ps
-.. |pclk_tree_ff| replace:: 69.8 to 80.0 ps
-.. |read_func_ss| replace:: +17.3 ps, +24.7 ps
-.. |read_func_ff| replace:: +171.9 ps, +9.2 ps
-.. |read_shift_ss| replace:: +4,244.7 ps, +24.7 ps
-.. |read_shift_ff| replace:: +4,615.5 ps, +9.2 ps
-.. |hold_inputs_ss| replace:: -1.3 ps
-.. |hold_inputs_ff| replace:: -0.7 ps
-.. |read_hold_ss| replace:: 24.7 ps
-.. |read_hold_ff| replace:: 9.2 ps
+.. |clk_mean_ss| replace:: 354.8 ps
+.. |clk_mean_ff| replace:: 248.8 ps
+.. |pclk_mean_ss| replace:: 116.9 ps
+.. |pclk_mean_ff| replace:: 77.7 ps
+.. |clk_tree_ss| replace:: 252.0 to 372.7 ps
+.. |clk_tree_ff| replace:: 181.8 to 264.4 ps
+.. |clk_insertion_ss| replace:: 377.6 ps
+.. |clk_insertion_ff| replace:: 265.6 ps
+.. |clk_skew_ss| replace:: 29.5 ps
+.. |clk_skew_ff| replace:: 22.0 ps
+.. |pclk_tree_ss| replace:: 106.3 to 115.6 ps
+.. |pclk_tree_ff| replace:: 69.3 to 79.6 ps
+.. |read_func_ss| replace:: +22.9 ps, +28.9 ps
+.. |read_func_ff| replace:: +175.5 ps, +9.3 ps
+.. |read_shift_ss| replace:: +4,248.0 ps, +28.9 ps
+.. |read_shift_ff| replace:: +4,615.5 ps, +9.3 ps
+.. |hold_inputs_ss| replace:: +0.9 ps
+.. |hold_inputs_ff| replace:: +1.4 ps
+.. |read_hold_ss| replace:: 28.9 ps
+.. |read_hold_ff| replace:: 9.3 ps
 .. |hold_inside_ss| replace:: +32.1 ps
-.. |hold_inside_ff| replace:: +9.4 ps
-.. |setup_ss| replace:: +15.2 ps
-.. |signoff_setup| replace:: +15.19 ps
-.. |handoff_tready| replace:: +17.3 ps
-.. |tready_gap| replace:: 2.1 ps
-.. |reference_handoff| replace:: 392.4 ps
-.. |reference_signoff| replace:: 394.6 ps
-.. |hold_ff| replace:: +9.2 ps
-.. |arc_sdata_ss| replace:: +0.1 ps, -0.0 ps
-.. |arc_sdata_ff| replace:: +0.0 ps, +0.0 ps
-.. |arc_svalid_ss| replace:: +0.7 ps, -0.0 ps
-.. |arc_svalid_ff| replace:: -0.0 ps, -0.1 ps
-.. |arc_paddr_ss| replace:: +0.9 ps, -0.1 ps
-.. |arc_paddr_ff| replace:: +0.3 ps, -0.0 ps
+.. |hold_inside_ff| replace:: +9.3 ps
+.. |setup_ss| replace:: +22.1 ps
+.. |signoff_setup| replace:: +22.14 ps
+.. |handoff_tready| replace:: +22.9 ps
+.. |tready_gap| replace:: 0.8 ps
+.. |reference_handoff| replace:: 382.2 ps
+.. |reference_signoff| replace:: 383.0 ps
+.. |hold_ff| replace:: +9.3 ps
+.. |arc_sdata_ss| replace:: +0.0 ps, -0.1 ps
+.. |arc_sdata_ff| replace:: -0.0 ps, +0.0 ps
+.. |arc_svalid_ss| replace:: +0.1 ps, -0.1 ps
+.. |arc_svalid_ff| replace:: +0.0 ps, -0.0 ps
+.. |arc_paddr_ss| replace:: +0.8 ps, +0.0 ps
+.. |arc_paddr_ff| replace:: +0.4 ps, -0.0 ps
 .. |arc_pwdata_ss| replace:: +6.0 ps, +10.6 ps
-.. |arc_pwdata_ff| replace:: +2.2 ps, +5.4 ps
+.. |arc_pwdata_ff| replace:: +2.2 ps, +5.3 ps
 .. |arc_mdata_ss| replace:: +0.1 ps, -0.2 ps
-.. |arc_mdata_ff| replace:: +0.2 ps, -0.1 ps
-.. |arc_mvalid_ss| replace:: -0.2 ps, -0.2 ps
-.. |arc_mvalid_ff| replace:: -0.1 ps, -0.3 ps
+.. |arc_mdata_ff| replace:: +0.2 ps, -0.2 ps
+.. |arc_mvalid_ss| replace:: -0.8 ps, -0.1 ps
+.. |arc_mvalid_ff| replace:: -0.3 ps, -0.3 ps
 .. |arc_prdata_ss| replace:: +0.1 ps, -0.2 ps
-.. |arc_prdata_ff| replace:: +0.1 ps, -0.1 ps
-.. |arc_pready_ss| replace:: -0.1 ps, -0.1 ps
-.. |arc_pready_ff| replace:: +0.1 ps, -0.0 ps
-.. |arc_derate_ss| replace:: 12.0 to 32.5 ps
-.. |arc_derate_ff| replace:: 6.8 to 20.4 ps
-.. |arc_early_gap| replace:: 29.1 ps
-.. |arc_optimism| replace:: 0.2 ps
+.. |arc_prdata_ff| replace:: +0.0 ps, -0.1 ps
+.. |arc_pready_ss| replace:: -0.1 ps, -0.2 ps
+.. |arc_pready_ff| replace:: +0.2 ps, -0.0 ps
+.. |arc_derate_ss| replace:: 12.1 to 32.3 ps
+.. |arc_derate_ff| replace:: 6.8 to 20.0 ps
+.. |arc_early_gap| replace:: 28.8 ps
+.. |arc_optimism| replace:: 0.8 ps
 .. |arc_pessimism| replace:: 10.6 ps (hold of ``pwdata[0]`` at SS)
 .. |power| replace:: 131.3 mW
 .. |ir_vdd| replace:: 1.28% (9.0 mV)
@@ -412,7 +408,7 @@ section with each new layout.
      - Value
      - Measured by
    * - cells without taps and fill, the 20 SRAMs included
-     - 89,641
+     - 89,839
      - ``make views``, netlist check
    * - setup slack at SS, hold slack at FF
      - |setup_ss|, |hold_ff|
@@ -422,13 +418,12 @@ section with each new layout.
      - ``make views``, new timer sessions
    * - setup slack from ``m_axis_tready`` to the egress data gate at SS, sign-off and hand-off
      - |signoff_setup|, |handoff_tready|
-     - the sign-off's slack check of run 15, and one OpenSTA session on the ``func`` views built
-       again on run 15's layout, read as ``make views`` reads them, with ``report_checks -from``
-       the port
+     - the sign-off's slack check of run 17, and one OpenSTA session on the ``func`` views of
+       run 17, read as ``make views`` reads them, with ``report_checks -from`` the port
    * - clock arrival at the register that the budgets of ``clk`` count from, at SS, hand-off and
        sign-off
      - |reference_handoff|, |reference_signoff|
-     - the same OpenSTA session, and the sign-off's setup report of mode ``func`` at SS in run 15
+     - the same OpenSTA session, and the sign-off's setup report of mode ``func`` at SS in run 17
    * - hold slack inside the macro, SS and FF
      - |hold_inside_ss|, |hold_inside_ff|
      - ``make views``, model sessions
@@ -446,13 +441,13 @@ section with each new layout.
      - timing models at a 20 ps slew
    * - ``clk`` insertion and skew among registers, SS and FF
      - |clk_insertion_ss| and |clk_skew_ss| at SS, |clk_insertion_ff| and |clk_skew_ff| at FF
-     - ``make clock-report`` on the ECO stage of run 15, on the router's own extraction
+     - ``make clock-report`` on the ECO stage of run 17, on the flow's extraction
    * - port arcs against the routed design
      - see "Timing at the ports"
      - ``make views``, port arc sessions
    * - workload power
      - |power|
-     - the sign-off's power check of run 15
+     - the sign-off's power check of run 17
    * - static drop, VDD and VSS
      - |ir_vdd|, |ir_vss|
-     - the sign-off's ir check of run 15
+     - the sign-off's ir check of run 17

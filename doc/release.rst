@@ -9,15 +9,15 @@ committed. You rebuild every view from the tag.
 Verdict
 -------
 
-The macro is signed off. The whole sign-off of a clean rebuild (run 15, ``make signoff`` on a
-fresh clone of commit 0a8d692, RTL ab209d5) ended::
+The macro is signed off. The whole sign-off of a clean rebuild (run 17, ``make signoff`` on a
+fresh clone of commit 0b30a2d, RTL ab209d5) ended::
 
     SIGNOFF PASS rq_decoder: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Every project step of that run passed as well. The tag ``v1.0`` sits on the commit that records
-the run, which differs from 0a8d692 only in documentation (the README, ``doc/``, ``runs/`` and
-the layout picture). The record of run 15 gives the figures, and the README's table takes them
-from it.
+All 13 project steps of that run passed as well, the clock report among them (insertion
+377.6 ps at SS and 265.6 ps at FF, at most 380 ps). The tag ``v1.0`` sits on the commit that records the run, which differs from
+0b30a2d only in documentation (the README, ``doc/``, ``runs/`` and the layout picture). The
+record of run 17 gives the figures, and the README's table takes them from it.
 
 Building the views
 ------------------
@@ -29,8 +29,8 @@ Building the views
 
 ``make signoff`` rebuilds every stage from the RTL, writes the views to ``build/views``, runs the
 whole sign-off and the project's own checks, and writes each step's result to
-``build/checks/signoff.txt``. Run 15 took 96 minutes with ``THREADS=8`` and four sign-off jobs.
-``make gds`` followed by ``make views`` builds only the layout and the views, which took 16
+``build/checks/signoff.txt``. Run 17 took 106 minutes with ``THREADS=8`` and four sign-off jobs.
+``make gds`` followed by ``make views`` builds only the layout and the views, which took 20
 minutes of that run.
 
 .. list-table::
@@ -62,11 +62,9 @@ Known limits
 * One mutant survives, argued equivalent without a proof in "Decoder testbench", section
   "Mutants that no test reaches".
 * The deck judged 222 of the die's 1,110 windows, the sample that the sign-off command draws.
-* The hand-off views built from the tag read 6.2 ps more setup slack at SS than sign-off on the
-  path from ``m_axis_tready`` to the egress data clock gate, and carry the router's own
-  extraction. Views built with commit e8471e1 or later carry the flow's extraction, as sign-off
-  makes it, and read 2.1 ps more on the layout of run 15. That gap comes from the register that
-  the port budgets of ``clk`` count from, which the clock reaches earlier in the hand-off
-  constraints than in sign-off.
+* The hand-off views read 0.8 ps more setup slack at SS than sign-off on the path from
+  ``m_axis_tready`` to the egress data clock gate. The gap comes from the register that the port
+  budgets of ``clk`` count from, which the clock reaches earlier in the hand-off constraints than
+  in sign-off.
 * The timing models exist at SS and FF only, their delay arcs carry no derate, and they leave
   out path exceptions with ``-through`` or ``-to``.

@@ -546,30 +546,31 @@ and skew among registers at most 60 ps at both corners. The project's clock repo
 insertion, skew and offset at SS and FF.
 
 The 50 ps aim was an estimate of what the SRAM paths need. The requirement is setup and hold
-slack at every corner, and the offset is recorded as built. In run 15 (clean rebuild, ECO stage,
-extracted wires) the SRAM clock pins lead the earliest of the 3,841 registers that launch into
-them by 44.0 ps at SS and 32.6 ps at FF, and sign-off meets setup and hold in every mode and
-corner with it (+15.19 ps and +9.23 ps at worst). The hold buffers that the flow adds at the SRAM
+slack at every corner, and the offset is recorded as built. In run 17 (clean rebuild, ECO stage,
+the flow's extraction, which matches sign-off's) the SRAM clock pins lead the earliest of the
+3,841 registers that launch into them by 53.7 ps at SS and 29.5 ps at FF, and sign-off meets
+setup and hold in every mode and corner with it (+22.14 ps and +9.35 ps at worst). The trunk's
+0.08 um rule keeps the insertion delay inside its limit (record 16). The hold buffers that the flow adds at the SRAM
 inputs make up the rest.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 15)
+   * - Figure (run 17)
      - SS
      - FF
    * - insertion delay, latest register
-     - 362.8 ps
-     - 243.1 ps
+     - 377.6 ps
+     - 265.6 ps
    * - skew among registers
-     - 29.9 ps
-     - 21.1 ps
+     - 29.5 ps
+     - 22.0 ps
    * - SRAM clock pins
-     - 264.2 to 273.5 ps
-     - 171.3 to 181.4 ps
+     - 263.8 to 277.0 ps
+     - 187.8 to 203.9 ps
    * - SRAM offset before the earliest launching register
-     - 44.0 ps
-     - 32.6 ps
+     - 53.7 ps
+     - 29.5 ps
 
 Power grid
 ----------
@@ -658,7 +659,11 @@ has more than a third of the budget.
      - 1.58% (estimate)
      - 1.59% (estimate)
      - the flow's estimate
-   * - run 15: as commit a682406, clean rebuild (released)
+   * - run 15: as commit a682406, clean rebuild
+     - 1.28% (9.0 mV)
+     - 1.25% (8.8 mV)
+     - whole sign-off (ir)
+   * - run 17: as run 15, 0.08 um clock trunk (released)
      - 1.28% (9.0 mV)
      - 1.25% (8.8 mV)
      - whole sign-off (ir)

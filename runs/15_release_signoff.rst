@@ -46,6 +46,9 @@ The flow's clock report on the ECO stage, with extracted wires::
     clock_report: fast  SRAM clock pins  171.3 to  181.4 ps, spread  10.1 ps
     clock_report: fast  SRAM offset  32.6 ps before the earliest of 3841 launching registers (213.9 ps)
 
+This clock report timed the router's own extraction. On the flow's extraction, which matches
+sign-off's, the same layout reads 386.4 ps of insertion at SS, over the limit (record 16).
+
 The project's steps (``build/checks/signoff.txt``)::
 
     rebuild          passed     705 s

@@ -206,6 +206,66 @@ engine and engine to bank give the worst setup slack of those register groups.
      - 13,795
      - +338.8
      - +241.1
+   * - 16a
+     - ab209d5
+     - 2
+     - ECO stage, trunk buffer every 100 um
+     - +16.4
+     - 0.0
+     - +8.9
+     - 0, 0
+     - not read
+     - 13,767
+     - +352.8
+     - +235.1
+   * - 16b
+     - ab209d5
+     - 2
+     - ECO stage, trunk rule 0.32 um wide
+     - +16.8
+     - 0.0
+     - +9.1
+     - 0, 0
+     - 0
+     - 13,874
+     - +339.2
+     - +242.4
+   * - 16c
+     - ab209d5
+     - 2
+     - ECO stage, BUFx24 trunk buffers
+     - +4.8
+     - 0.0
+     - +9.5
+     - 0, 0
+     - 0
+     - 13,820
+     - +347.7
+     - +257.5
+   * - 16d
+     - ab209d5
+     - 2
+     - ECO stage, trunk rule 0.08 um wide
+     - +22.1
+     - 0.0
+     - +9.3
+     - 0, 0
+     - 0
+     - 13,785
+     - +342.1
+     - +239.4
+   * - 17
+     - ab209d5
+     - 2
+     - clean ``make signoff``, SIGNOFF PASS
+     - +22.1
+     - 0.0
+     - +9.3
+     - 0, 0
+     - 0
+     - 13,785
+     - +342.1
+     - +239.4
 
 The SRAMs add 47,312 um2 in every run. Up to run 10 the routed figures are those of the router's
 own extraction and timer. From run 10 again on, the final stages are extracted and timed as
@@ -213,7 +273,10 @@ sign-off does it, one corner a session.
 
 The closure candidates since the mesh grid give these further figures. Insertion delay and skew
 are the flow's clock report (``make clock-report``), at the clock tree stage with placement
-parasitics for run 12 and at the ECO stage with extracted wires for runs 14 and 15. The drop is the
+parasitics for run 12 and at the ECO stage with extracted wires from run 14 on. Up to run 15
+the clock report extracted the wires with the router's own extraction, which gives the clock
+trunk a third of the resistance. From run 16 on it reads the flow's extraction, which matches
+sign-off's. The drop is the
 sign-off's ir check where it ran, and the flow's estimate otherwise.
 
 .. list-table::
@@ -254,8 +317,44 @@ sign-off's ir check where it ran, and the flow's estimate otherwise.
      - 29.9, 21.1
      - 44.0, 32.6
      - 1.28%, 1.25%
+   * - 16a
+     - 55.9%
+     - not measured
+     - 390.4, 271.8
+     - 25.2, 26.6
+     - 64.0, 28.2
+     - not measured
+   * - 16b
+     - 55.9%
+     - not measured
+     - 411.9, 299.6
+     - 27.4, 23.0
+     - 72.7, 46.7
+     - not measured
+   * - 16c
+     - 55.9%
+     - not measured
+     - 400.6, 292.3
+     - 34.1, 32.2
+     - 57.0, 32.9
+     - not measured
+   * - 16d
+     - 55.9%
+     - not measured
+     - 377.6, 265.6
+     - 29.5, 22.0
+     - 53.7, 29.5
+     - not measured
+   * - 17
+     - 55.9%
+     - 2.0%
+     - 377.6, 265.6
+     - 29.5, 22.0
+     - 53.7, 29.5
+     - 1.28%, 1.25%
 
 Records: ``01_first_placement.rst``, ``02_engine_count.rst``, ``03_first_route.rst``,
 ``04_clock_trunk.rst``, ``05_routed_two_engines.rst``, ``06_first_signoff.rst``,
 ``07_second_signoff.rst``, ``09_power_mesh.rst``, ``10_timing_correlation.rst``,
-``11_rail_end_stacks.rst``, ``14_clean_signoff.rst``, ``15_release_signoff.rst``.
+``11_rail_end_stacks.rst``, ``14_clean_signoff.rst``, ``15_release_signoff.rst``, ``16_clock_trunk_trials.rst``,
+``17_release_signoff.rst``.
