@@ -14,10 +14,11 @@ fresh clone of commit 0b30a2d, RTL ab209d5) ended::
 
     SIGNOFF PASS rq_decoder: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-All 13 project steps of that run passed as well, the clock report among them (insertion
-377.6 ps at SS and 265.6 ps at FF, at most 380 ps). The tag ``v1.0`` sits on the commit that records the run, which differs from
-0b30a2d only in documentation (the README, ``doc/``, ``runs/`` and the layout picture). The
-record of run 17 gives the figures, and the README's table takes them from it.
+All 13 project steps of that run passed as well, the clock report among them (insertion 377.6 ps
+at SS and 265.6 ps at FF, at most 380 ps). The tag ``v1.0`` sits on the commit that records the
+run, which differs from 0b30a2d only in documentation (the README, ``doc/``, ``runs/``, the tools
+notes and the layout picture). The record of run 17 gives the figures, and the README's table
+takes them from it.
 
 Building the views
 ------------------
