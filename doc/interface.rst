@@ -214,12 +214,17 @@ refuses, completes with ``pslverr`` high and changes nothing.
      - RO
      - 0
      - signature of the pivot order
+   * - 0x054
+     - CYCLES
+     - RO
+     - 0
+     - core clock cycles of the decode, from release 1.1
 
 Bits not named read as 0, and a read of DONE_CLEAR returns 0. CTRL reads back IRQ_ENABLE only.
 RESULT and the registers from 0x040 are loaded when a decode's result arrives on the APB side
 (DONE rising) and keep their value until the next one, across DONE_CLEAR. ``irq`` is
 DONE AND IRQ_ENABLE, taken from a register, so it follows DONE and IRQ_ENABLE one ``pclk``
-cycle later. After an ABORTED result the registers from 0x040 hold no specified value. After
+cycle later. After an ABORTED result the registers from 0x040 to 0x050 hold no specified value. After
 DRAINED, RX_STORED reads 0 and RX_DROPPED the drained sub-symbols.
 
 RESULT codes:
@@ -289,11 +294,75 @@ PIVOT_SIGNATURE equals the model's for SUCCESS. The signature covers the peeling
 the dense pivots in inactive-index order. After INACTIVE the register INACTIVE reads 129. After
 any other result these registers hold no specified value.
 
+CYCLES gives the length of the decode in ``clk`` cycles. Release 1.0 has no CYCLES, and a read of
+0x054 there completes with ``pslverr``. See the next section.
+
 When DONE rises, ``irq`` follows if IRQ_ENABLE is set. Write 1 to DONE_CLEAR to clear DONE and
 ``irq``. A new START is taken only while BUSY, START_PENDING and DONE are all low.
 
 The decoder that the block implements is specified in the specification. Its output, RESULT,
 RX_STORED and RX_DROPPED equal the reference model's for every input.
+
+Decode cycles
+-------------
+
+CYCLES counts the ``clk`` cycles of a decode. Take the core edge at which the core takes a START
+or DRAIN request as a, and the core edge at which it posts the result as d. CYCLES is then
+min(d - a, 0xFFFFFFFF), which stops about 3.58 s into a decode at 1.2 GHz. It crosses with RESULT
+and the registers from 0x040, so it is loaded when DONE rises and keeps its value across
+DONE_CLEAR until the next result. Whenever RESULT takes a decode's result, CYCLES takes that
+decode's count, and whenever RESULT reads ABORTED, CYCLES reads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - CYCLES
+   * - SUCCESS
+     - from the request to the result, with the parameter check, the reception, the decode, the
+       output of the last sub-symbol and the wait for the last write-back
+   * - PARAMETER
+     - from the request to the end of the drain that follows the check
+   * - INACTIVE, RANK, LIST
+     - from the request to the failure's result, with the whole reception
+   * - DRAINED
+     - from the request to the end of the drain
+   * - ABORTED
+     - 0
+
+A reset of ``presetn`` alone clears CYCLES to 0 with the other registers. A decode that runs on
+meanwhile holds its result, and when the APB side takes that result after the reset, CYCLES gets
+that decode's count. A reset of ``rst_n`` alone aborts the decode, so CYCLES reads 0 with the
+result ABORTED. A reset of ``rst_n`` while the result is on its way to the APB side ends in
+either of two ways, and which one is free: the result arrives first and stands, with its
+CYCLES, or the reset arrives first and the result is ABORTED with CYCLES 0. The core's reset
+also withdraws its result, so a decode is never reported twice. A DONE_CLEAR in the cycle in
+which DONE rises leaves DONE set, and the new result stands. The core's count has no reset: the
+next decode starts it again when its request is taken.
+
+The core edges a and d can't be seen at the ports, because the request and the result cross
+through two-stage synchronizers. Take W as the time from the ``pclk`` edge that ends the access
+phase of the START (or DRAIN) write to the ``pclk`` edge at which DONE rises, with the ``pclk``
+period Tp and the ``clk`` period Tc. DONE itself can be seen at ``irq`` one ``pclk`` cycle
+later, when IRQ_ENABLE is set. Take the decodes in which neither reset is asserted from the write
+to DONE, and whose write completes at least six ``pclk`` cycles after ``presetn`` rises and at
+least six ``pclk`` cycles after the previous DONE rose, by which times the APB side has settled
+and the core has closed the previous done handshake. For these the count lies within
+
+.. math::
+
+   W - 4 T_p - 3 T_c - D \le \min(\mathrm{CYCLES}, 2^{32} - 1) \cdot T_c < W - 3 T_p - 2 T_c
+
+The request rises one ``pclk`` cycle after the write, and the core takes it on the third ``clk``
+edge after it rises, which is 2 Tc to 3 Tc later. The result is posted 2 Tp to 3 Tp before DONE
+rises, through the done request's synchronizer and the APB side's register. D is the sum of the
+two requests' delays from their registers to the first stages of their synchronizers, with those
+stages' setup times. It is 0 in a simulation without delays, which the testbench checks. In
+the layout the constraints bound it to one ``clk`` period for the start request and one ``pclk``
+period for the done request.
+A synchronizer that resolves late adds one cycle of its own clock to its part, which the bounds
+don't cover. For a START written sooner after a reset or a result, the request can wait for the
+APB side or the core, and only the upper bound holds.
 
 Draining the input
 ------------------
@@ -315,7 +384,7 @@ Refused accesses
      - Outcome
    * - read or write of an address not in the register table
      - ``pslverr``, no change
-   * - write to ID, STATUS, RX_STORED to PIVOT_SIGNATURE
+   * - write to ID, STATUS, RX_STORED to CYCLES
      - ``pslverr``, no change
    * - write to PARAM_K to PARAM_P while BUSY or START_PENDING
      - ``pslverr``, the parameters of the running decode stay as they were
