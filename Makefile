@@ -1,6 +1,9 @@
 # rq_decoder implementation
 
 SHELL := /bin/bash
+
+# A recipe that fails leaves no target behind, so that the next make runs it again
+.DELETE_ON_ERROR:
 .SHELLFLAGS := -o pipefail -c
 
 include flow/settings.mk
@@ -140,16 +143,20 @@ $(FLOW_DIR)/5_2_detail_route.odb: \
 	$(call run_layout,flow/detail_route.tcl,5_2_detail_route)
 
 # Extract a saved stage's DEF and time it in OpenROAD, the extractor and timer of sign-off, in
-# one session a corner, and join the two summaries
+# one session a corner, and join the two summaries. With STAGE_TIMING_REPORTS=0 it is only
+# extracted.
 # The router's extraction and its timing of port budgets differ from sign-off's (run record 10).
 OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
 FINAL_TIMING_INPUTS = flow/extract.tcl flow/stage_timing.tcl $(TIMING_INPUTS)
 run_openroad = /usr/bin/time -a -o $(FLOW_DIR)/logs/times.txt -f "$(2) %e s %M kB" \
   $(OPENROAD) -log $(FLOW_DIR)/logs/$(2).log $(1) > /dev/null
+STAGE_TIMING_REPORTS ?= 1
 run_final_timing = \
   rm -f $(FLOW_DIR)/reports/timing_$(1).txt $(FLOW_DIR)/reports/timing_$(1)_slow.txt \
     $(FLOW_DIR)/reports/timing_$(1)_fast.txt && \
   EXTRACT_STAGE=$(1) $(call run_openroad,flow/extract.tcl,$(1)_extract) && \
+  $(if $(filter 0,$(STAGE_TIMING_REPORTS)),echo "$(1): extracted and not timed",$(call stage_timing,$(1)))
+stage_timing = \
   TIMING_STAGE=$(1) TIMING_CORNER=slow $(call run_openroad,flow/stage_timing.tcl,$(1)_timing_slow) && \
   TIMING_STAGE=$(1) TIMING_CORNER=fast $(call run_openroad,flow/stage_timing.tcl,$(1)_timing_fast) && \
   cat $(FLOW_DIR)/reports/timing_$(1)_slow.txt $(FLOW_DIR)/reports/timing_$(1)_fast.txt \
@@ -246,3 +253,4 @@ run:
 	$(call run_layout,$(SCRIPT),scratch)
 include checks.mk
 include views.mk
+include eco.mk

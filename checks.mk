@@ -21,11 +21,18 @@ CI_STAGES = CHECK_STAGE=5_2_detail_route REPORT_STAGE=5_1_global_route EQUIV_STA
 SIGNOFF_STAGES = CHECK_STAGE=7_1_eco REPORT_STAGE=7_1_eco EQUIV_STAGE=7_1_eco \
   SCAN_NETLIST=$(FLOW_DIR)/7_1_eco.v CLOCK_STAGE=7_1_eco CLOCK_PARASITICS=extracted
 
-CI_STEPS = model-tests signoff-ci route signoff-early check-floorplan check-reports xcheck vt-share equiv
+CI_STEPS = model-tests signoff-ci route signoff-early check-floorplan check-reports xcheck vt-share equiv \
+  eco1-signoff-ci eco1 eco1-signoff-early eco1-check-reports eco1-equiv
 SIGNOFF_STEPS = rebuild views signoff-whole check-floorplan check-reports xcheck vt-share equiv scan-shift clock-report \
-  feed-points model-tests unit-tests
+  feed-points model-tests unit-tests \
+  eco1-rebuild eco1-views eco1-signoff-whole eco1-check-floorplan eco1-check-reports eco1-xcheck eco1-vt-share \
+  eco1-equiv eco1-scan-shift eco1-clock-report eco1-feed-points eco1-frozen-except eco1-unit-tests
 
-.PHONY: ci signoff model-tests unit-tests signoff-ci signoff-early signoff-whole rebuild check-reports xcheck vt-share \
+# Commands that the build and the checks call, beside the tools of tools/
+PREREQUISITE_COMMANDS = $(SIGNOFF) $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR_TOOL) $(EQUIV_TOOL) openroad klayout \
+  verilator python3 patch sha256sum
+
+.PHONY: prerequisites ci signoff model-tests unit-tests signoff-ci signoff-early signoff-whole rebuild check-reports xcheck vt-share \
   feed-points
 
 # Run make targets one after another, so that memory stays low, and time and count them.
@@ -50,12 +57,18 @@ define run_steps
 	[ $$failed -eq 0 ]
 endef
 
-ci:
-	$(call run_steps,ci,$(CI_STEPS),$(CI_STAGES))
+# Stop at once on a missing command or Python package, before any stage runs
+prerequisites:
+	python3 scripts/check_prerequisites.py --commands $(PREREQUISITE_COMMANDS) --requirements model/requirements.txt
 
-# Rebuild every stage from the RTL to GDS and the hand-off views, then run the whole sign-off
-# and every own check and test
-signoff:
+# CI times only the stages that it checks: release 1.0's fill and ECO stages are extracted for
+# the release 1.1 ECO that starts from them, and timed at sign-off
+ci: prerequisites
+	$(call run_steps,ci,$(CI_STEPS),$(CI_STAGES) STAGE_TIMING_REPORTS=0)
+
+# Rebuild every stage of both releases from the RTL to GDS and the hand-off views, then run the
+# whole sign-off of each, one after the other, and every own check and test on both layouts
+signoff: prerequisites
 	$(call run_steps,signoff,$(SIGNOFF_STEPS),$(SIGNOFF_STAGES))
 
 # Model tests
@@ -83,8 +96,10 @@ signoff-early:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/early; \
 	  status=$$?; python3 scripts/signoff_verdict.py $(BUILD_DIR)/signoff/early/report.json --accept PARTIAL && exit $$status
 
+# SIGNOFF_RECORD=--record writes the figures of a whole run into runs/signoff.csv
+SIGNOFF_RECORD ?=
 signoff-whole:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(DESIGN); \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(DESIGN); \
 	  status=$$?; python3 scripts/signoff_verdict.py $(BUILD_DIR)/signoff/$(DESIGN)/report.json --accept PASS && exit $$status
 
 # Start from no keys, an empty flow folder, no views and a new netlist, so that every step runs

@@ -39,14 +39,15 @@ switch $view {
   }
 }
 
-# Open the routed design
-read_db $flow_dir/7_1_eco.odb
-puts "views: opened 7_1_eco for $view"
+# Open the routed design: release 1.0's ECO stage, or the stage that VIEWS_STAGE_NAME names
+set stage [expr {[info exists ::env(VIEWS_STAGE_NAME)] ? $::env(VIEWS_STAGE_NAME) : "7_1_eco"}]
+read_db $flow_dir/$stage.odb
+puts "views: opened $stage for $view"
 
 # Take the parasitics that the flow extracted as sign-off does
 # The router's own extraction gives the clock trunk about twice the capacitance and a third of
 # the resistance of sign-off's, which moved the port budgets and the models' clock arcs.
-set flow_spef $flow_dir/7_1_eco.spef
+set flow_spef $flow_dir/$stage.spef
 if {$view ne "abstract" && ![file exists $flow_spef]} {
   error "views: $flow_spef is missing, the ECO stage was not extracted"
 }
