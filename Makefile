@@ -178,13 +178,15 @@ $(FLOW_DIR)/7_1_eco.odb: $(call layout_key,7_1_eco,flow/eco.tcl $(FINAL_TIMING_I
 $(FLOW_DIR)/7_final.gds: $(call content_key,gds,flow/gds.py $(KEY_DIR)/7_1_eco.key) | $(FLOW_DIR)/7_1_eco.odb
 	GDS_DEF=$(FLOW_DIR)/7_1_eco.def GDS_OUT=$@ klayout -zz -r flow/gds.py
 
-# Picture of the routed layout, committed as doc/layout.png
+# Picture of the routed layout of the current release, 1.1's ECO, committed as doc/layout.png
 PICTURE_WIDTH ?= 1400
 PICTURE_GRID_WEIGHT ?= 0.3
-doc/layout.png: $(call content_key,picture,flow/picture.tcl flow/picture.py flow/png_note.py $(KEY_DIR)/7_1_eco.key,PICTURE_WIDTH PICTURE_GRID_WEIGHT) \
-  | $(FLOW_DIR)/7_1_eco.odb
+PICTURE_STAGE ?= $(BUILD_DIR)/eco1/flow/eco1_2_repair
+PICTURE_LAYOUT_KEY ?= $(KEY_DIR)/eco1_2_repair.key
+doc/layout.png: $(call content_key,picture,flow/picture.tcl flow/picture.py flow/png_note.py $(PICTURE_LAYOUT_KEY),PICTURE_WIDTH PICTURE_GRID_WEIGHT) \
+  | $(PICTURE_STAGE).odb
 	mkdir -p $(FLOW_DIR)/picture $(FLOW_DIR)/logs
-	PICTURE_DEF=$(FLOW_DIR)/7_1_eco.def PICTURE_DIR=$(FLOW_DIR)/picture PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PICTURE_DEF=$(PICTURE_STAGE).def PICTURE_DIR=$(FLOW_DIR)/picture PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 	python3 flow/picture.py $(FLOW_DIR)/picture/floorplan.png $(FLOW_DIR)/picture/cells.png $(FLOW_DIR)/picture/grid.png \
 	  doc/layout.png $(PICTURE_GRID_WEIGHT)
