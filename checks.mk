@@ -1,6 +1,7 @@
 # Checks, CI and sign-off
 
 include tools/equiv.mk
+include tools/mutant.mk
 
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml

@@ -47,7 +47,7 @@ def parse(path):
 def test_generator_reproduces_committed_files(tmp_path):
     gen_cases.generate(tmp_path, verbose=False)
     produced = sorted(p.name for p in tmp_path.iterdir())
-    committed = sorted(p.name for p in CASES.iterdir())
+    committed = sorted(p.name for p in CASES.iterdir() if p.is_file())
     assert produced == committed
     for name in produced:
         assert (tmp_path / name).read_bytes() == (CASES / name).read_bytes(), name
