@@ -42,12 +42,11 @@ $(ECO_NETLIST): $(call content_key,eco1_synth,$(ECO_RTL_FILES) $(FUNC_SDC) tools
 	  || (tail -20 $(ECO_DIR)/synth/synth.log; exit 1)
 	grep -E "^(cells|registers|area) " $(ECO_DIR)/synth/results.txt
 
-# The patch: the changed registers' cones of the new netlist, against the netlist that release
-# 1.0 was built from
-$(ECO_DIR)/patch.tcl: $(call content_key,eco1_cones,flow/eco_cones.py $(KEY_DIR)/eco1_synth.key $(KEY_DIR)/synth.key \
-  $(KEY_DIR)/7_1_eco.key,ECO_REGISTERS) | $(ECO_NETLIST) $(NETLIST) $(FLOW_DIR)/7_1_eco.odb
-	python3 flow/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) --layout $(FLOW_DIR)/7_1_eco.def \
-	  --lefs $(CELL_LEFS) $(SRAM_LEFS) \
+# The patch: the changed registers' cones of the new netlist, against the netlist of release
+# 1.0's signed-off layout
+$(ECO_DIR)/patch.tcl: $(call content_key,eco1_cones,flow/eco_cones.py $(KEY_DIR)/eco1_synth.key \
+  $(KEY_DIR)/7_1_eco.key,ECO_REGISTERS) | $(ECO_NETLIST) $(FLOW_DIR)/7_1_eco.odb
+	python3 flow/eco_cones.py --old $(FLOW_DIR)/7_1_eco.v --new $(ECO_NETLIST) --lefs $(CELL_LEFS) $(SRAM_LEFS) \
 	  --registers $(foreach pattern,$(ECO_REGISTERS),'$(pattern)') --out $@ | grep -v "rewired"
 
 # Patch, place, clock, stitch and route the ECO on release 1.0's signed-off database, then time it

@@ -769,10 +769,11 @@ their function stays, and only the registers whose next state the change alters 
 the new registers, and the APB read data and error registers, which decode the new address. For
 each of them the cone of the new netlist is copied into the routed database down to signals that
 the layout already has. A signal is taken from the layout where its structure, read through
-buffers and without drive strength and threshold voltage, equals that of a signal of release
-1.0's netlist whose driver kept its name and function in the layout, because repair keeps the
-function of every cell that keeps its name. The old cones' cells that then drive nothing are
-removed. The equivalence proof of the ECO's netlist against the patched RTL shows that the
+buffers and inverter pairs and without drive strength and threshold voltage, equals that of a
+signal of the new netlist. The structure is read from the netlist of release 1.0's layout, not
+from its synthesized netlist, because repair changed cells that kept their names: it moved the
+input of one kept inverter behind a new inverter, so that the cell now gives the opposite value.
+The old cones' cells that then drive nothing are removed. The equivalence proof of the ECO's netlist against the patched RTL shows that the
 patch is whole.
 
 The new cells are first placed at the mean of the cells that they connect to, where a cell that

@@ -8,6 +8,7 @@ import sys
 from collections import defaultdict
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeram)")
+CLOCK_PINS = ("CLK", "clk")
 DRIVE = re.compile(r"^([A-Z0-9]+?)x(\d+|p\d+|\d+p\d+)f?_ASAP7_75t_(R|L|SL)$")
 
 
@@ -38,22 +39,6 @@ def read_directions(lefs):
                 elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
     return directions
-
-
-# Read the cells of a DEF and their masters
-def read_components(path):
-    cells = {}
-    inside = False
-    with open(path) as layout:
-        for line in layout:
-            if line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside and line.lstrip().startswith("- "):
-                words = line.split()
-                cells[words[1].replace("\\", "")] = words[2]
-    return cells
 
 
 class Netlist:
@@ -146,12 +131,22 @@ def signatures(netlist, table):
                 continue
             master = function(netlist.instances[name][0])
             pins = netlist.instances[name][1]
-            # A buffer passes its input's signature on
+            # A buffer passes its input's signature on, and so does a pair of inverters, which
+            # repair puts in as a buffer
             if master == "BUF":
                 if pins["A"] not in sigs:
                     stack.append(pins["A"])
                     continue
                 sigs[top] = sigs[pins["A"]]
+                stack.pop()
+                continue
+            inner = netlist.driver.get(pins.get("A", ""))
+            if master == "INV" and inner and function(netlist.instances[inner[0]][0]) == "INV":
+                source = netlist.instances[inner[0]][1]["A"]
+                if source not in sigs:
+                    stack.append(source)
+                    continue
+                sigs[top] = sigs[source]
                 stack.pop()
                 continue
             inputs = netlist.input_pins(name)
@@ -166,12 +161,11 @@ def signatures(netlist, table):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--old", required=True, help="netlist that the layout was built from")
+    parser.add_argument("--old", required=True, help="netlist of the layout that the patch goes into")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--registers", nargs="+", required=True,
                         help="patterns of the registers whose next state the change alters")
-    parser.add_argument("--layout", required=True, help="DEF of the layout that the patch goes into")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--out", required=True, help="patch as Tcl lists, which the ECO stage reads")
     args = parser.parse_args()
@@ -181,18 +175,12 @@ def main():
     new = Netlist(args.new, directions)
     print(f"eco_cones: old {len(old.instances)} cells, new {len(new.instances)} cells")
 
-    # Cells of the layout by name, with their function
-    # Repair sized, buffered and rebuilt parts of the synthesized netlist, always keeping the
-    # function of a cell that kept its name, so only such cells are taken as sources.
-    layout_cells = read_components(args.layout)
-    print(f"eco_cones: layout {len(layout_cells)} cells")
-
     # Sign both netlists
     table = {}
     old_sigs = signatures(old, table)
     new_sigs = signatures(new, table)
-    # Name each old signature by a net whose driver is not a buffer, since the layout's repair
-    # may have taken such buffers out
+    # Name each old signature by a net whose driver is not a buffer, so that the patch's loads
+    # sit ahead of the layout's repair buffers, which serve loads of their own
     old_net_of = {}
     for net, sig in old_sigs.items():
         driver = old.driver.get(net)
@@ -219,16 +207,18 @@ def main():
             continue
         if not listed(name):
             continue
-        if function(old.instances[name][0]) != function(master):
-            raise SystemExit(f"eco_cones: {name} changed from {old.instances[name][0]} to {master}")
+        # The layout holds scan twins of the flops, and keeps every clock as its tree has it
         for pin in new.input_pins(name):
+            if pin in CLOCK_PINS:
+                continue
             net = pins[pin]
             old_net = old.instances[name][1].get(pin)
             if old_net is None or old_sigs.get(old_net) != new_sigs[net]:
                 changed_pins.append((name, pin))
-    removed_registers = sorted(n for n in old.instances if old.is_sequential(n) and n not in new.instances)
-    if removed_registers:
-        raise SystemExit(f"eco_cones: registers removed, which this patch can't take: {removed_registers[:5]}")
+    # Registers that synthesis now merges stay in the layout as they are
+    kept = sorted(n for n in old.instances if old.is_sequential(n) and n not in new.instances)
+    if kept:
+        print(f"eco_cones: {len(kept)} registers of the layout are not in the new netlist and stay, such as {kept[0]}")
 
     # Collect the cones to copy, down to nets that the old netlist already has
     copied = {}
@@ -246,14 +236,7 @@ def main():
                 result = {"port": old_net}
             else:
                 driver, pin = old.driver[old_net]
-                if old.is_sequential(driver):
-                    if driver not in layout_cells:
-                        raise SystemExit(f"eco_cones: the layout has no register {driver}")
-                    result = {"old": driver, "pin": pin}
-                elif function(layout_cells.get(driver, "")) == function(old.instances[driver][0]):
-                    result = {"old": driver, "pin": pin}
-                else:
-                    result = {"net": args.prefix + "n" + str(len(net_source))}
+                result = {"old": driver, "pin": pin}
         elif net in new.driver and new.is_sequential(new.driver[net][0]):
             driver, pin = new.driver[net]
             result = {"old" if driver in old.instances else "new": driver, "pin": pin}
@@ -285,6 +268,13 @@ def main():
             "master": master,
             "pins": {p: connection(pins[p]) for p in sorted(pins)},
         })
+    # A new register takes its clock from a port, through a leaf of the tree, or from a new clock
+    # gate. The layout's clock gates are named apart from the new netlist's, so none is taken.
+    for name in new_registers:
+        clock = source_of(new.instances[name][1]["CLK"])
+        if "port" not in clock and "new" not in clock:
+            raise SystemExit(f"eco_cones: new register {name} is clocked from {clock}, not from a port or a new gate")
+
     registers = []
     for name in new_registers:
         master, pins = new.instances[name]
