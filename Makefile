@@ -220,21 +220,25 @@ grid-report: $(FLOW_DIR)/$(GRID_STAGE).odb
 	done | tee $(FLOW_DIR)/reports/grid_$(GRID_STAGE).txt
 
 # Report insertion, skew and the SRAM offset at both corners
+# $(call clock_report,FLOW FOLDER,STAGE,PARASITICS) runs the report on a stage of a flow folder.
 CLOCK_STAGE ?= 4_1_cts
 CLOCK_PARASITICS ?= placement
-CLOCK_REPORT = $(FLOW_DIR)/reports/clock_$(CLOCK_STAGE).txt
-clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
-	mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
-	rm -f $(CLOCK_REPORT) $(FLOW_DIR)/logs/clock_slow.log $(FLOW_DIR)/logs/clock_fast.log
+define clock_report
+	mkdir -p $(1)/reports $(1)/logs
+	rm -f $(1)/reports/clock_$(2).txt $(1)/logs/clock_slow.log $(1)/logs/clock_fast.log
 	status=0; for corner in slow fast; do \
-	  CORNER=$$corner STAGE=$(CLOCK_STAGE) PARASITICS=$(CLOCK_PARASITICS) \
-	    $(LAYOUT) -log $(FLOW_DIR)/logs/clock_$$corner.log scripts/clock_report.tcl > /dev/null || status=1; \
-	  grep "clock_report:\|rror" $(FLOW_DIR)/logs/clock_$$corner.log | tee -a $(CLOCK_REPORT); \
-	  grep -q "^clock_report: $$corner passes" $(FLOW_DIR)/logs/clock_$$corner.log || status=1; \
+	  FLOW_DIR=$(1) CORNER=$$corner STAGE=$(2) PARASITICS=$(3) \
+	    $(LAYOUT) -log $(1)/logs/clock_$$corner.log scripts/clock_report.tcl > /dev/null || status=1; \
+	  grep "clock_report:\|rror" $(1)/logs/clock_$$corner.log | tee -a $(1)/reports/clock_$(2).txt; \
+	  grep -q "^clock_report: $$corner passes" $(1)/logs/clock_$$corner.log || status=1; \
 	done; \
-	if [ $$status -ne 0 ] || grep -q "FAIL\|rror" $(CLOCK_REPORT); then \
-	  echo "clock-report: FAIL at $(CLOCK_STAGE), see $(FLOW_DIR)/logs/clock_slow.log and clock_fast.log"; exit 1; \
+	if [ $$status -ne 0 ] || grep -q "FAIL\|rror" $(1)/reports/clock_$(2).txt; then \
+	  echo "clock-report: FAIL at $(2), see $(1)/logs/clock_slow.log and clock_fast.log"; exit 1; \
 	fi
+endef
+
+clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	$(call clock_report,$(FLOW_DIR),$(CLOCK_STAGE),$(CLOCK_PARASITICS))
 
 # Count the cuts on the SRAMs' M4 supply pins
 CUTS_STAGE ?= 7_1_eco

@@ -8,35 +8,36 @@ ECO_FLOW_DIR = $(ECO_DIR)/flow
 ECO_KEY_DIR = $(ECO_DIR)/keys
 ECO_NETLIST = $(ECO_DIR)/synth/$(DESIGN).v
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_BENCH_FILES = $(shell find tb tests/unit -type f | sort)
+ECO_BENCH_FILES = $(shell find tb model tests/unit tests/cases -type f -not -name '*.pyc' | sort)
 ECO_STAGE = $(ECO_FLOW_DIR)/eco1_2_repair
 ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco1.toml
-# Settings that the sub-makes of the ECO's checks take, so that they read and write the ECO's
-# files and keys and never release 1.0's
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) KEY_DIR=$(ECO_KEY_DIR) NETLIST=$(ECO_NETLIST) \
-  RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) CHECKS_DIR=$(ECO_DIR)/checks
+# The ECO's equivalence proof runs release 1.0's target with the ECO's files and keys. Sub-makes
+# that may reach a stage take no other FLOW_DIR or KEY_DIR, because the stages' keys hold them,
+# and a sub-make that reads other values would build the stages again.
+ECO_EQUIV_MAKE = $(MAKE) --no-print-directory KEY_DIR=$(ECO_KEY_DIR) NETLIST=$(ECO_NETLIST) \
+  RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_STAGE=eco1_2_repair EQUIV_DATABASE=$(ECO_STAGE).odb
 
 .PHONY: eco1-source eco1-synth eco1 eco1-route eco1-gds eco1-clock-report eco1-equiv eco1-views eco1-unit-tests
 
-eco1-source: $(ECO_SRC)/design.json
+eco1-source: $(ECO_DIR)/design.json
 eco1-synth: $(ECO_NETLIST)
 eco1-route: $(ECO_FLOW_DIR)/eco1_1_patch.odb
 eco1: $(ECO_STAGE).odb
 eco1-gds: $(ECO_FLOW_DIR)/eco1_final.gds
 
-# Copy the RTL, the testbench and the unit benches, apply the change, and point the design's
-# description at the copy
-$(ECO_SRC)/design.json: $(call content_key,eco1_source,flow/eco_source.py eco/cycles.patch design.json $(RTL_FILES) \
+# Copy the RTL, the testbench, the model and the unit benches, apply the change, and point the
+# design's description at the copy
+$(ECO_DIR)/design.json: $(call content_key,eco1_source,flow/eco_source.py eco/cycles.patch design.json $(RTL_FILES) \
   $(ECO_BENCH_FILES))
-	python3 flow/eco_source.py --patch eco/cycles.patch --out $(ECO_SRC)
+	python3 flow/eco_source.py --patch eco/cycles.patch --out $(ECO_SRC) --design $@
 
 # The copy's RTL comes with its source. Synthesis is keyed on the RTL's content, so that a change
 # of the bench alone leaves the layout as it is.
-$(ECO_RTL_FILES): $(ECO_SRC)/design.json ;
+$(ECO_RTL_FILES): $(ECO_DIR)/design.json ;
 
 # Synthesis of the changed RTL, with the script and settings of release 1.0
 $(ECO_NETLIST): $(call content_key,eco1_synth,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl,SYNTHESIS) \
-  | $(ECO_SRC)/design.json
+  | $(ECO_DIR)/design.json
 	mkdir -p $(ECO_DIR)/synth
 	SYNTH_DIR=$(ECO_DIR)/synth NETLIST=$@ RTL_FILES="$(ECO_RTL_FILES)" $(SYNTHESIS) > $(ECO_DIR)/synth/synth.log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/synth/synth.log; exit 1)
@@ -79,12 +80,12 @@ $(ECO_FLOW_DIR)/eco1_final.gds: $(call content_key,eco1_gds,flow/gds.py $(KEY_DI
 
 # Checks of the ECO's layout, with the checks of release 1.0 pointed at its files
 eco1-clock-report: $(ECO_STAGE).odb
-	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) CLOCK_STAGE=eco1_2_repair CLOCK_PARASITICS=extracted clock-report
+	$(call clock_report,$(ECO_FLOW_DIR),eco1_2_repair,extracted)
 
 eco1-equiv: $(ECO_STAGE).odb
-	$(ECO_MAKE) EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_STAGE=eco1_2_repair equiv
+	$(ECO_EQUIV_MAKE) equiv
 
-eco1-unit-tests: $(ECO_SRC)/design.json
+eco1-unit-tests: $(ECO_DIR)/design.json
 	@failed=""; for bench in $(sort $(wildcard $(ECO_SRC)/tests/unit/*/run*.sh)); do \
 	  echo "eco1-unit-tests: $$bench"; \
 	  $$bench || failed="$$failed $$bench"; \
@@ -99,7 +100,7 @@ $(ECO_FLOW_DIR)/reports/overflow_eco1_2_repair.txt: $(call content_key,eco1_over
 
 # Hand-off views of release 1.1, built and checked as release 1.0's
 eco1-views: $(ECO_STAGE).odb
-	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) KEY_DIR=$(ECO_KEY_DIR) VIEWS_DIR=$(ECO_DIR)/views \
+	$(MAKE) --no-print-directory VIEWS_DIR=$(ECO_DIR)/views VIEWS_KEY_PREFIX=eco1_ VIEWS_FLOW_DIR=$(ECO_FLOW_DIR) \
 	  VIEWS_STAGE=$(ECO_STAGE) VIEWS_STAGE_NAME=eco1_2_repair VIEWS_LAYOUT_KEY=$(KEY_DIR)/eco1_2_repair.key views
 
 # Project checks on the ECO's layout
@@ -112,8 +113,8 @@ eco1-check-reports: $(ECO_STAGE).odb $(ECO_FLOW_DIR)/reports/overflow_eco1_2_rep
 	python3 scripts/check_reports.py --reports $(ECO_FLOW_DIR)/reports --timing-stage eco1_2_repair \
 	  --overflow-stage eco1_2_repair --route-stage eco1_2_repair --newer-than $(ECO_NETLIST)
 
-eco1-xcheck: $(ECO_SRC)/design.json
-	scripts/xcheck --design $(ECO_SRC)/design.json --parameter NUM_ENGINES=$(NUM_ENGINES) \
+eco1-xcheck: $(ECO_DIR)/design.json
+	scripts/xcheck --design $(ECO_DIR)/design.json --parameter NUM_ENGINES=$(NUM_ENGINES) \
 	  --work $(ECO_DIR)/checks/xcheck -- $(SIMULATE)
 
 eco1-vt-share: $(ECO_STAGE).odb
@@ -124,7 +125,10 @@ eco1-scan-shift: $(ECO_STAGE).odb
 	  --stdcell $(PLATFORM_DIR)/verilog/stdcell --srams tb/models --work $(ECO_DIR)/scan_shift -- $(SIMULATE)
 
 eco1-feed-points: $(ECO_STAGE).odb
-	$(ECO_MAKE) CHECK_STAGE=eco1_2_repair feed-points
+	mkdir -p $(ECO_DIR)/checks
+	python3 scripts/feed_points.py $(ECO_STAGE).def > $(ECO_DIR)/checks/feed_points.txt
+	grep -A3 "^# Generated by scripts/feed_points.py" $(ECO_SIGNOFF_CONFIG) | diff - $(ECO_DIR)/checks/feed_points.txt
+	@echo "eco1-feed-points: $(ECO_SIGNOFF_CONFIG) holds the feed points of eco1_2_repair"
 
 # The frozen check's exceptions in the ECO's configuration, against those that their generator
 # writes from the stage's lists
@@ -142,7 +146,7 @@ eco1-signoff-whole:
 # Sign-off runs of the ECO's configuration that CI makes: the checks of the RTL and bench, and the
 # early check of the routed patch
 .PHONY: eco1-signoff-ci eco1-signoff-early
-eco1-signoff-ci: $(ECO_SRC)/design.json
+eco1-signoff-ci: $(ECO_DIR)/design.json
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/ci_eco1; \
 	  status=$$?; python3 scripts/signoff_verdict.py $(BUILD_DIR)/signoff/ci_eco1/report.json --accept PARTIAL && exit $$status
 

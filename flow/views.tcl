@@ -1,6 +1,6 @@
 # Hand-off views
 
-set flow_dir $::env(FLOW_DIR)
+set flow_dir [expr {[info exists ::env(VIEWS_FLOW_DIR)] ? $::env(VIEWS_FLOW_DIR) : $::env(FLOW_DIR)}]
 set views_dir $::env(VIEWS_DIR)
 set design $::env(DESIGN)
 set view $::env(VIEW)
