@@ -24,10 +24,10 @@ SIGNOFF_STAGES = CHECK_STAGE=7_1_eco REPORT_STAGE=7_1_eco EQUIV_STAGE=7_1_eco \
 
 CI_STEPS = model-tests signoff-ci route signoff-early check-floorplan check-reports xcheck vt-share equiv \
   eco1-signoff-ci eco1 eco1-signoff-early eco1-check-reports eco1-equiv
+ECO1_CHECK_STEPS = eco1-views eco1-check-floorplan eco1-check-reports eco1-xcheck eco1-vt-share eco1-equiv \
+  eco1-scan-shift eco1-clock-report eco1-feed-points eco1-frozen-except eco1-unit-tests
 SIGNOFF_STEPS = rebuild views signoff-whole check-floorplan check-reports xcheck vt-share equiv scan-shift clock-report \
-  feed-points model-tests unit-tests \
-  eco1-rebuild eco1-views eco1-signoff-whole eco1-check-floorplan eco1-check-reports eco1-xcheck eco1-vt-share \
-  eco1-equiv eco1-scan-shift eco1-clock-report eco1-feed-points eco1-frozen-except eco1-unit-tests
+  feed-points model-tests unit-tests eco1-rebuild eco1-signoff-whole $(ECO1_CHECK_STEPS)
 
 # Commands that the build and the checks call, beside the tools of tools/
 PREREQUISITE_COMMANDS = $(SIGNOFF) $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR_TOOL) $(EQUIV_TOOL) openroad klayout \
@@ -71,6 +71,16 @@ ci: prerequisites
 # whole sign-off of each, one after the other, and every own check and test on both layouts
 signoff: prerequisites
 	$(call run_steps,signoff,$(SIGNOFF_STEPS),$(SIGNOFF_STAGES))
+
+# Rebuild release 1.1's ECO alone, on the layout of release 1.0 that the build folder holds, and
+# run its whole sign-off and its own checks
+.PHONY: signoff-eco1 signoff-eco1-checks
+signoff-eco1: prerequisites
+	$(call run_steps,signoff_eco1,eco1-rebuild eco1-signoff-whole $(ECO1_CHECK_STEPS),$(SIGNOFF_STAGES))
+
+# Release 1.1's own checks alone, on its built layout
+signoff-eco1-checks: prerequisites
+	$(call run_steps,signoff_eco1_checks,$(ECO1_CHECK_STEPS),$(SIGNOFF_STAGES))
 
 # Model tests
 model-tests:

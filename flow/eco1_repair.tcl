@@ -42,6 +42,11 @@ puts "kept [llength $kept] start cells"
 
 remove_fillers
 global_route -start_incremental
+
+# Repair slew and capacitance first: the patch loads some nets of release 1.0 with many new pins,
+# such as the load enable of the new status registers
+repair_design
+report_check_types -max_slew -max_capacitance -violators
 repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO1_HOLD_MARGIN)
 detailed_placement
