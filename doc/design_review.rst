@@ -131,3 +131,177 @@ the final status and the run or test that shows it.
        a result that arrives without a start since the APB reset is marked ORPHAN.
      - bench ``+test=presetn_sweep`` and ``+test=resets_midtraffic``
      - passes in run 15, bench ``+test=presetn_sweep`` and ``+test=resets_midtraffic``
+
+Release 1.1: decode cycle register
+----------------------------------
+
+The plan of the CYCLES register and its ECO was reviewed against the requirements and the plan
+before the work (E1 to E5), and the specification of the change once more, against the
+requirements and the specification alone, once it was written (F1 to F14). Every finding was
+accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - E1
+     - The window can't be checked exactly from the ports: DONE rises through a two-stage
+       synchronizer, a RANK, INACTIVE, LIST or PARAMETER result sends no beat, the model has no
+       cycles, and the stop needs 2^32 - 1 cycles.
+     - high
+     - The interface gives the window's bounds at the ports. The top-level bench checks them on
+       every decode of every run, the gate-level runs included, and the control unit's bench
+       checks the exact window and the stop with an 8-bit count.
+     - every bench run, on RTL and netlists, and the control unit's bench
+     - passes in run 19
+   * - E2
+     - New flops appear in the frozen check only under clock tree, logic or netlist, so an
+       exception under placement alone matches nothing.
+     - high
+     - The frozen table keeps the clock tree and excepts the new registers there, and the
+       removed cone cells under placement.
+     - the frozen check of release 1.1's sign-off
+     - passes in run 19
+   * - E3
+     - New sinks can break the 380 ps insertion limit (377.6 ps before). A flop on ``clk`` by
+       name hangs ahead of the trunk, one more sink on the latest register's leaf adds about
+       2.4 ps, and a new clock gate adds 40 to 90 ps.
+     - high
+     - Each new register goes to a leaf whose predicted arrival keeps insertion and skew within
+       their limits, the stage stops on a predicted miss, and the clock report judges the
+       ECO's extraction at SS and FF.
+     - the clock report at SS and FF on the ECO's layout
+     - passes in run 19
+   * - E4
+     - Repair and legalization move start cells, and repair buffers and rerouted nets don't
+       follow from the synthesized difference. The new ``pclk`` flops sit beside release 1.0's
+       worst hold path.
+     - high
+     - Every start cell is locked around every legalization and kept from sizing. Goals:
+       no cell moved or resized, cells added and removed from the patch with an allowance for
+       repair buffers, rerouted nets bound at twice a trial's.
+     - the frozen check's figures against the goals
+     - passes in run 19
+   * - E5
+     - A clock gate that synthesis infers for the counter has its test enable tied to 0, and
+       the scan swap ran long before, so a chain through the counter would drop bits.
+     - medium to high
+     - New flops are scan flops, every new clock gate's test enable is ``scan_en``, and the
+       flops are stitched into balanced chains of their clock, with the chain report.
+     - the scan shift simulation through every chain of the ECO's layout
+     - passes in run 19
+   * - F1
+     - With any delay on the crossings the lower bound fails: a request that reaches the first
+       stage 0.1 ns after a ``clk`` edge is taken 3.14 Tc after it rises.
+     - medium
+     - The lower bound subtracts D, the two requests' delays to their first stages, which is 0
+       in the bench and bounded by the crossing constraints in the layout.
+     - every bench run (D = 0)
+     - passes in run 19
+   * - F2
+     - A leaf defined as any net reached through buffers admits a branch above a leaf, where
+       four new sinks delay the latest register to about 387.6 ps.
+     - medium
+     - A leaf drives register clock pins and nothing else.
+     - the clock report at SS and FF on the ECO's layout
+     - passes in run 19
+   * - F3
+     - The prediction leaves out the wire to the new register, the rerouting of the leaf and
+       the FF corner, and the latest register has less headroom than one pin's 2.5 ps.
+     - medium
+     - A leaf's driver lies within 60 um of the new register, margins of 10 ps cover what the
+       prediction leaves out, and the clock report after repair judges both corners.
+     - the clock report at SS and FF on the ECO's layout
+     - passes in run 19
+   * - F4
+     - A loaded leaf moves release 1.0's hold paths (+9.35 ps at FF), and the fix, a buffer
+       between two cells of release 1.0, was not allowed.
+     - medium
+     - Repair may insert buffers on any net, and sizes only new cells.
+     - hold at FF in release 1.1's sign-off
+     - passes in run 19
+   * - F5
+     - A core reset while the result crosses to the APB side had outcomes that the documents
+       gave differently.
+     - medium
+     - The interface gives both outcomes (the result stands with its count, or ABORTED with
+       0) and says that a decode is never reported twice.
+     - bench ``+test=reset_edges``, ``+test=resets_midtraffic``
+     - passes in run 19
+   * - F6
+     - An APB reset while a START is pending or between DONE and its acknowledge had no stated
+       CYCLES.
+     - medium
+     - CYCLES follows RESULT: it takes a decode's count whenever RESULT takes its result, reads
+       0 with ABORTED and after an APB reset.
+     - bench ``+test=presetn_sweep``, ``+test=resets_midtraffic``
+     - passes in run 19
+   * - F7
+     - A DONE_CLEAR in the cycle in which DONE rises had no stated outcome.
+     - low to medium
+     - The interface states that DONE stays set and the new result stands.
+     - none: the RTL gives the arriving result precedence, and no bench run aims a DONE_CLEAR
+       at that cycle
+     - open, untested
+   * - F8
+     - The interface left the registers from 0x040 without a value after ABORTED and also gave
+       CYCLES 0.
+     - low
+     - The first statement covers 0x040 to 0x050.
+     - document
+     - closed
+   * - F9
+     - Only a START request was said to load the count.
+     - low to medium
+     - A taken START or DRAIN request loads it.
+     - bench ``+test=drain``, the control unit's bench (DRAINED)
+     - passes in run 19
+   * - F10
+     - The bound's conditions could not be checked at the ports, and a START in the first
+       cycle after a reset had no stated range.
+     - medium
+     - The conditions are stated in port terms (six ``pclk`` cycles after ``presetn`` rises and
+       after the previous DONE), and only the upper bound holds for an earlier START.
+     - every bench run, which counts the decodes that it bounds and those that it doesn't
+     - passes in run 19
+   * - F11
+     - The bound asked for more than 0xFFFFFFFF once the count stops.
+     - low
+     - The bound is stated on min(CYCLES, 2^32 - 1).
+     - the control unit's bench (stop at 255)
+     - passes in run 19
+   * - F12
+     - The comparison of MULADDS / (CYCLES x NUM_ENGINES) with ``peak_share_pct`` mixed a
+       fraction and a percentage.
+     - low
+     - The bench prints 100 times the ratio as ``decode_share_pct``.
+     - bench ``+test=workload``
+     - passes in run 19
+   * - F13
+     - Taking out and putting back the fill would fail the frozen placement, and added cells
+       were not mentioned.
+     - low to medium
+     - The frozen check counts no fill (seen in the trial of run 18), and new cells may be
+       added anywhere.
+     - the frozen check of release 1.1's sign-off
+     - passes in run 19
+   * - F14
+     - The order of repair, fill, extraction and the clock report was not written, and repair
+       could buffer a loaded leaf after the clock report.
+     - low
+     - The specification gives the stages in order. Repair doesn't buffer clock nets, and the
+       clock report runs on the final stage.
+     - the clock report on the final stage
+     - passes in run 19
+
+The second review also found statements that could not be checked as written: the leaf figures
+without a derivation, the APB side's register and the crossing's constraint unnamed, the
+counter's busy window, the scan groups and chain lengths, the placement of cells that connect
+only to new cells, the ECO's goals outside the documents, and the clock trunk's rule given as
+both 0.16 and 0.08 um. The specification now states each of them.

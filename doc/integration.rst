@@ -6,22 +6,44 @@ ASAP7 that runs at 1.2 GHz. The chip carries eight of them behind its packet par
 tells you what the macro gives you, how to build and check its views, and what your top must
 provide at its pins, its clocks and its supply.
 
-Every figure in this guide comes from the layout of run 17, the signed-off layout of release
-1.0, and is listed once, in the section "Figures of run 17" at the end, which names the step
-that measured it. The SRAMs have a typical Liberty view only, so every figure that rests on them
-(SRAM timing, the insertion delay of their clock pins, the power and the static drop) is an
-estimate.
+This guide describes release 1.1, which adds the register CYCLES to release 1.0 as a functional
+ECO on its signed-off layout. The section "Changes in release 1.1" says what changed for your
+top. Every figure in this guide comes from the layouts of run 19, which rebuilt release 1.0 and
+then release 1.1 on it, and is listed once, in the section "Figures of run 19" at the end, which
+names the step that measured it. The SRAMs have a typical Liberty view only, so every figure that
+rests on them (SRAM timing, the insertion delay of their clock pins, the power and the static
+drop) is an estimate.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 keeps release 1.0's outline, pins, pin order, placement and clock tree. The
+sign-off's frozen check holds it to that, against release 1.0's routed layout, and allows only
+the new registers in the clock tree and the cells that the change removes. For your top:
+
+* APB gains the read-only register CYCLES at 0x054 (see the interface document, section "Decode
+  cycles"). A read of 0x054 completed with ``pslverr`` in release 1.0.
+* The abstract is the same file as release 1.0's, byte for byte: the same size, pins, supply
+  pins and obstructions.
+* The ports are the same, so the timing models have the same pins and arcs. Their figures moved
+  by at most a few ps, as the tables below give.
+* Scan chains 0 to 14 are four or five registers longer, and chain 15 is 32 registers longer (see
+  "Scan").
+* The macro holds |cells| cells without taps and fill, |cells_added| more than release 1.0.
+
+You build the views of release 1.0 from the tag ``v1.0`` with ``make gds`` and ``make views``,
+as its release notes say.
 
 Hand-off views
 --------------
 
-You build the views from the routed layout with::
+You build the views from the routed layout of release 1.1 with::
 
-    make gds
-    make views
+    make eco1-gds
+    make eco1-views
 
-``make views`` writes the views to ``build/views`` and then checks each of them against the
-routed design. Like every step of the flow it is keyed on the content of its inputs: a view is
+``make eco1-views`` writes the views to ``build/eco1/views`` and then checks each of them against
+the routed design. Like every step of the flow it is keyed on the content of its inputs: a view is
 written again only when its script, the constraints or the layout change.
 
 .. list-table::
@@ -31,8 +53,8 @@ written again only when its script, the constraints or the layout change.
      - File
      - Content
    * - GDS
-     - ``build/flow/7_final.gds``
-     - the layout, from ``make gds``
+     - ``build/eco1/flow/eco1_final.gds``
+     - the layout, from ``make eco1-gds``
    * - abstract
      - ``rq_decoder.lef``
      - outline, signal pins, supply pins on the feed straps, obstructions on M1 to M9
@@ -50,8 +72,7 @@ written again only when its script, the constraints or the layout change.
      - the constraints of modes ``func`` and ``shift``, resolved on the routed layout
 
 The parasitics files are the flow's extraction of the routed layout, made as sign-off makes its
-own (see the run record "Run 10: timing correlation between the flow and sign-off"). On the
-layout of run 17 the file equals sign-off's SPEF apart from its date. The timing models and the
+own (see the run record "Run 10: timing correlation between the flow and sign-off"). The timing models and the
 hand-off constraints are written on the same extraction. Earlier views carried the router's own
 extraction, which gives the clock trunk about twice the capacitance and a third of the
 resistance. The two parasitics files are the same extraction, since the kit's extraction rules
@@ -71,9 +92,8 @@ This read is close to sign-off's but not exact. Sign-off's worst setup slack at 
 (``u_egress.u_data_gate.u_cell/ENA``). The hand-off read gives |handoff_tready| on that path,
 which is also its worst at SS. The gap of |tready_gap| comes from the register that the port
 budgets of ``clk`` count from. The session that writes the hand-off constraints picks
-``u_dispatch.queue_term[0][0][2]$_DFFE_PP_``, which the hand-off read reaches at
-|reference_handoff| at SS, and sign-off picks ``u_bank2.read_data[145]$_DFF_P_``,
-which sign-off reaches at |reference_signoff|. The rest of the path times the same in both.
+``u_dispatch.queue_term[0][2][24]$_DFFE_PP_``, which the hand-off read reaches at
+|reference_handoff| at SS, and sign-off picks a register of its own, whose arrival run 19 did not read out. The rest of the path times the same in both.
 Allow for the gap at ``m_axis_tready``.
 
 .. list-table::
@@ -100,7 +120,8 @@ corners loaded the fast model gets the slow clock-to-output and hides hold misse
 The session reads the ``func`` constraints without their ``set_driving_cell`` lines, because the
 model writer would count the clock port's driving cell into every arc.
 
-``make views`` runs these checks on every view, and fails if any of them fails:
+``make eco1-views`` runs these checks on every view of release 1.1, as ``make views`` does on release
+1.0's, and fails if any of them fails:
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +162,7 @@ at its west end. Every port is registered next to its pin. The budget is the par
 period that the constraints leave outside the macro, counted from the mean clock arrival at the
 macro's registers, with a minimum of 0 for hold. In mode ``shift`` every port has 5 ns. The table
 is written from the routed DEF and the hand-off constraints by ``make pin-table``, and
-``make views`` checks that it still matches.
+``make eco1-views`` checks that it still matches.
 
 .. include:: pins.rst
 
@@ -216,11 +237,11 @@ value.
      - Ports
    * - 0 to 14
      - ``clk``
-     - 1,125 or 1,126
+     - 1,129 or 1,130 (release 1.0: 1,125 or 1,126)
      - ``scan_in[14:0]``, ``scan_out[14:0]``
    * - 15
      - ``pclk``
-     - 338
+     - 370 (release 1.0: 338)
      - ``scan_in[15]``, ``scan_out[15]``
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets released at 1, and run both
@@ -239,7 +260,7 @@ out of delay arcs. Time the macro with your usual cell and net derates (5% early
 apply to these arcs as to any cell, and with no check derate, since setup and hold already hold
 the macro's own.
 
-``make views`` holds a few port arcs of each model against the routed design's own timing in a
+``make eco1-views`` holds a few port arcs of each model against the routed design's own timing in a
 new OpenROAD session with the hand-off netlist and parasitics at the same corner, with no
 driving cell and zero external delay. The input checks are compared at the derates and the
 clock-to-output without them. The worst differences, model minus routed design, were:
@@ -285,7 +306,7 @@ Hold at the ports
 
 Flat timing of a block inside a top reads hold 4 to 6 ps worse than the block alone does. Inside
 the macro the worst hold slack is |hold_inside_ff| at FF and |hold_inside_ss| at SS, which covers
-that loss, and ``make views`` fails if it drops below 6 ps. At the ports the macro has no such
+that loss, and ``make eco1-views`` fails if it drops below 6 ps. At the ports the macro has no such
 margin to give: its models state the hold that each input needs and the earliest
 clock-to-output of each output, against your clock. Meet hold on every path into the macro's
 inputs and out of its outputs with at least 6 ps of slack against the models, on top of the 8 ps
@@ -315,7 +336,7 @@ sign-off configuration lists the same points as its power sources.
 
 The drop budget is 2% of the supply, 14 mV, on each rail. Sign-off measures it from the feed
 points to the macro's cells, so the whole 2% is the macro's own share, and your grid's drop down
-to the feed points comes on top of it, out of your chip's budget. In run 17 the macro took
+to the feed points comes on top of it, out of your chip's budget. In run 19 the macro took
 |ir_vdd| on VDD and |ir_vss| on VSS, both at the last symbol-bank SRAM, so about 0.7% of the
 supply, 5.0 mV, is left to your grid on each rail if the chip holds 2% in all.
 
@@ -340,64 +361,66 @@ Known limits
 * The hand-off constraints need ``-reference_pin``. A timer without it must place each port
   delay at the mean arrival given in the comment for the corner it times.
 
-Figures of run 17
+Figures of run 19
 -----------------
 
-The layout of run 17 and its views were built by ``make signoff`` from a clean checkout of
-commit 0b30a2d, with RTL ab209d5, and its whole sign-off ended SIGNOFF PASS. Update this
-section with each new layout.
+The layouts of run 19 and their views were built by ``make signoff`` from a clean checkout, and
+the whole sign-off of both releases ended SIGNOFF PASS (see the README and the record of run 19).
+The figures below are release 1.1's. Update this section with each new layout.
 
-.. |clk_mean_ss| replace:: 354.8 ps
-.. |clk_mean_ff| replace:: 248.8 ps
-.. |pclk_mean_ss| replace:: 116.9 ps
-.. |pclk_mean_ff| replace:: 77.7 ps
-.. |clk_tree_ss| replace:: 252.0 to 372.7 ps
-.. |clk_tree_ff| replace:: 181.8 to 264.4 ps
-.. |clk_insertion_ss| replace:: 377.6 ps
+.. |cells| replace:: 90,391
+.. |cells_added| replace:: 552
+.. |clk_mean_ss| replace:: 354.7 ps
+.. |clk_mean_ff| replace:: 248.7 ps
+.. |pclk_mean_ss| replace:: 118.2 ps
+.. |pclk_mean_ff| replace:: 78.6 ps
+.. |clk_tree_ss| replace:: 251.7 to 372.5 ps
+.. |clk_tree_ff| replace:: 181.6 to 264.4 ps
+.. |clk_insertion_ss| replace:: 377.4 ps
 .. |clk_insertion_ff| replace:: 265.6 ps
 .. |clk_skew_ss| replace:: 29.5 ps
-.. |clk_skew_ff| replace:: 22.0 ps
-.. |pclk_tree_ss| replace:: 106.3 to 115.6 ps
-.. |pclk_tree_ff| replace:: 69.3 to 79.6 ps
-.. |read_func_ss| replace:: +22.9 ps, +28.9 ps
-.. |read_func_ff| replace:: +175.5 ps, +9.3 ps
-.. |read_shift_ss| replace:: +4,248.0 ps, +28.9 ps
-.. |read_shift_ff| replace:: +4,615.5 ps, +9.3 ps
-.. |hold_inputs_ss| replace:: +0.9 ps
-.. |hold_inputs_ff| replace:: +1.4 ps
-.. |read_hold_ss| replace:: 28.9 ps
-.. |read_hold_ff| replace:: 9.3 ps
+.. |clk_skew_ff| replace:: 22.2 ps
+.. |pclk_tree_ss| replace:: 106.6 to 117.8 ps
+.. |pclk_tree_ff| replace:: 69.4 to 81.0 ps
+.. |read_func_ss| replace:: +21.3 ps, +29.6 ps
+.. |read_func_ff| replace:: +175.0 ps, +8.0 ps
+.. |read_shift_ss| replace:: +4,150.1 ps, +29.6 ps
+.. |read_shift_ff| replace:: +4,569.5 ps, +8.0 ps
+.. |hold_inputs_ss| replace:: +1.5 ps
+.. |hold_inputs_ff| replace:: +1.8 ps
+.. |read_hold_ss| replace:: 29.6 ps
+.. |read_hold_ff| replace:: 8.0 ps
 .. |hold_inside_ss| replace:: +32.1 ps
-.. |hold_inside_ff| replace:: +9.3 ps
-.. |setup_ss| replace:: +22.1 ps
-.. |signoff_setup| replace:: +22.14 ps
-.. |handoff_tready| replace:: +22.9 ps
-.. |tready_gap| replace:: 0.8 ps
-.. |reference_handoff| replace:: 382.2 ps
-.. |reference_signoff| replace:: 383.0 ps
-.. |hold_ff| replace:: +9.3 ps
+.. |hold_inside_ff| replace:: +8.0 ps
+.. |setup_ss| replace:: +20.6 ps
+.. |signoff_setup| replace:: +20.57 ps
+.. |handoff_tready| replace:: +21.3 ps
+.. |tready_gap| replace:: 0.7 ps
+.. |reference_handoff| replace:: 383.6 ps
+.. |reference_signoff| replace:: not read in run 19
+.. |hold_ff| replace:: +8.0 ps
 .. |arc_sdata_ss| replace:: +0.0 ps, -0.1 ps
 .. |arc_sdata_ff| replace:: -0.0 ps, +0.0 ps
 .. |arc_svalid_ss| replace:: +0.1 ps, -0.1 ps
 .. |arc_svalid_ff| replace:: +0.0 ps, -0.0 ps
-.. |arc_paddr_ss| replace:: +0.8 ps, +0.0 ps
-.. |arc_paddr_ff| replace:: +0.4 ps, -0.0 ps
-.. |arc_pwdata_ss| replace:: +6.0 ps, +10.6 ps
-.. |arc_pwdata_ff| replace:: +2.2 ps, +5.3 ps
+.. |arc_paddr_ss| replace:: +0.3 ps, -0.0 ps
+.. |arc_paddr_ff| replace:: +0.1 ps, -0.1 ps
+.. |arc_pwdata_ss| replace:: +6.0 ps, +10.3 ps
+.. |arc_pwdata_ff| replace:: +1.4 ps, +4.7 ps
 .. |arc_mdata_ss| replace:: +0.1 ps, -0.2 ps
 .. |arc_mdata_ff| replace:: +0.2 ps, -0.2 ps
-.. |arc_mvalid_ss| replace:: -0.8 ps, -0.1 ps
+.. |arc_mvalid_ss| replace:: -0.8 ps, -0.2 ps
 .. |arc_mvalid_ff| replace:: -0.3 ps, -0.3 ps
-.. |arc_prdata_ss| replace:: +0.1 ps, -0.2 ps
-.. |arc_prdata_ff| replace:: +0.0 ps, -0.1 ps
-.. |arc_pready_ss| replace:: -0.1 ps, -0.2 ps
-.. |arc_pready_ff| replace:: +0.2 ps, -0.0 ps
-.. |arc_derate_ss| replace:: 12.1 to 32.3 ps
+.. |arc_prdata_ss| replace:: -0.1 ps, -0.1 ps
+.. |arc_prdata_ff| replace:: +0.1 ps, -0.1 ps
+.. |arc_pready_ss| replace:: -0.1 ps, -0.1 ps
+.. |arc_pready_ff| replace:: +0.1 ps, -0.0 ps
+.. |arc_derate_ss| replace:: 12.2 to 32.3 ps
 .. |arc_derate_ff| replace:: 6.8 to 20.0 ps
 .. |arc_early_gap| replace:: 28.8 ps
 .. |arc_optimism| replace:: 0.8 ps
-.. |arc_pessimism| replace:: 10.6 ps (hold of ``pwdata[0]`` at SS)
-.. |power| replace:: 131.3 mW
+.. |arc_pessimism| replace:: 10.3 ps (hold of ``pwdata[0]`` at SS)
+.. |power| replace:: 131.5 mW
 .. |ir_vdd| replace:: 1.28% (9.0 mV)
 .. |ir_vss| replace:: 1.25% (8.8 mV)
 
@@ -408,31 +431,32 @@ section with each new layout.
      - Value
      - Measured by
    * - cells without taps and fill, the 20 SRAMs included
-     - 89,839
-     - ``make views``, netlist check
+     - |cells|
+     - ``make eco1-views``, netlist check
    * - setup slack at SS, hold slack at FF
      - |setup_ss|, |hold_ff|
-     - the flow's report of the ECO stage, on extracted wires
+     - the flow's report of release 1.1's repair stage, on extracted wires
    * - slack of the hand-off constraints
      - see "Hand-off views"
-     - ``make views``, new timer sessions
+     - ``make eco1-views``, new timer sessions
    * - setup slack from ``m_axis_tready`` to the egress data gate at SS, sign-off and hand-off
      - |signoff_setup|, |handoff_tready|
-     - the sign-off's slack check of run 17, and one OpenSTA session on the ``func`` views of
-       run 17, read as ``make views`` reads them, with ``report_checks -from`` the port
+     - the sign-off's slack check of release 1.1 in run 19, and one OpenSTA session on the
+       ``func`` views of run 19, read as ``make eco1-views`` reads them, with
+       ``report_checks -from`` the port
    * - clock arrival at the register that the budgets of ``clk`` count from, at SS, hand-off and
        sign-off
      - |reference_handoff|, |reference_signoff|
-     - the same OpenSTA session, and the sign-off's setup report of mode ``func`` at SS in run 17
+     - the same OpenSTA session, and the sign-off's setup report of mode ``func`` at SS in run 19
    * - hold slack inside the macro, SS and FF
      - |hold_inside_ss|, |hold_inside_ff|
-     - ``make views``, model sessions
+     - ``make eco1-views``, model sessions
    * - mean clock arrival, ``clk`` at SS and FF
      - |clk_mean_ss|, |clk_mean_ff|
-     - ``make views``, hand-off constraints
+     - ``make eco1-views``, hand-off constraints
    * - mean clock arrival, ``pclk`` at SS and FF
      - |pclk_mean_ss|, |pclk_mean_ff|
-     - ``make views``, hand-off constraints
+     - ``make eco1-views``, hand-off constraints
    * - clock-tree paths of ``clk``, SS and FF
      - |clk_tree_ss| and |clk_tree_ff|
      - timing models at a 20 ps slew
@@ -441,13 +465,13 @@ section with each new layout.
      - timing models at a 20 ps slew
    * - ``clk`` insertion and skew among registers, SS and FF
      - |clk_insertion_ss| and |clk_skew_ss| at SS, |clk_insertion_ff| and |clk_skew_ff| at FF
-     - ``make clock-report`` on the ECO stage of run 17, on the flow's extraction
+     - ``make eco1-clock-report`` in run 19, on the flow's extraction
    * - port arcs against the routed design
      - see "Timing at the ports"
-     - ``make views``, port arc sessions
+     - ``make eco1-views``, port arc sessions
    * - workload power
      - |power|
-     - the sign-off's power check of run 17
+     - the sign-off's power check of release 1.1 in run 19
    * - static drop, VDD and VSS
      - |ir_vdd|, |ir_vss|
-     - the sign-off's ir check of run 17
+     - the sign-off's ir check of release 1.1 in run 19

@@ -1,3 +1,81 @@
+Release 1.1
+===========
+
+Release 1.1 adds the read-only register CYCLES at 0x054, the number of ``clk`` cycles of each
+decode, which firmware uses to set its fallback time-out and to measure the engines' share of
+peak on silicon (interface document, section "Decode cycles"). It is made as a functional ECO on
+release 1.0's signed-off layout, as a late change reaches a frozen block: the outline, pins, pin
+order, placement and clock tree of release 1.0 stay, checked by the sign-off's frozen check, and
+release 1.0 still rebuilds, unchanged, from the same checkout.
+
+Verdict
+-------
+
+Both releases are signed off in run 19::
+
+    SIGNOFF PASS rq_decoder: 28 passed
+    SIGNOFF PASS rq_decoder_eco1: 29 passed
+
+What changed
+------------
+
+* ``eco/cycles.patch`` holds the RTL and bench change. Make applies it to a copy under
+  ``build/eco1/src``, so ``rtl/``, ``tb/``, the constraints and the flow's stage scripts stay
+  release 1.0's.
+* ``make eco1`` synthesizes the patched copy with release 1.0's script, copies the changed
+  registers' cones into release 1.0's routed database, places the new cells among the locked
+  start cells, clocks them from leaves of the tree, stitches them into the scan chains, routes
+  incrementally and repairs timing with release 1.0's cells kept as they are (specification,
+  section "Release 1.1: decode cycle register").
+* ``signoff/rq_decoder_eco1.toml`` is release 1.1's sign-off configuration, with the same locked
+  limits, a frozen table against release 1.0's routed layout and goals for the ECO.
+* The hand-off views are built from the ECO's layout by ``make eco1-views`` into
+  ``build/eco1/views``. The abstract is release 1.0's, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 19)
+     - Release 1.0
+     - Release 1.1
+(figures in the README of release 1.1)
+
+Building the views
+------------------
+
+::
+
+    git checkout v1.1
+    make signoff
+
+``make signoff`` rebuilds release 1.0 and then release 1.1's ECO from the RTL, writes both sets
+of views, runs the whole sign-off of each, one after the other, and the project's own checks on
+both layouts. ``make eco1-gds`` and ``make eco1-views`` build release 1.1's layout and views
+alone, on release 1.0's layout, which they build first. Release 1.1's views are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - GDS
+     - ``build/eco1/flow/eco1_final.gds``
+   * - abstract
+     - ``build/eco1/views/rq_decoder.lef``
+   * - timing models at SS and FF
+     - ``build/eco1/views/rq_decoder_ss.lib``, ``rq_decoder_ff.lib``
+   * - constraints of ``func`` and ``shift``
+     - ``build/eco1/views/rq_decoder_func.sdc``, ``rq_decoder_shift.sdc``
+   * - netlist
+     - ``build/eco1/views/rq_decoder.v``
+   * - parasitics
+     - ``build/eco1/views/rq_decoder_ss.spef``, ``rq_decoder_ff.spef``
+
+Known limits
+------------
+
+(figures in the README of release 1.1)
+
 Release 1.0
 ===========
 
