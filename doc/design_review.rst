@@ -246,9 +246,12 @@ accepted.
      - A DONE_CLEAR in the cycle in which DONE rises had no stated outcome.
      - low to medium
      - The interface states that DONE stays set and the new result stands.
-     - none: the RTL gives the arriving result precedence, and no bench run aims a DONE_CLEAR
-       at that cycle
-     - open, untested
+     - control unit test of release 1.1 (``tests/unit/ctrl``): a DONE_CLEAR whose access phase
+       ends one edge before, at, and one edge after the edge at which DONE rises, with the aim
+       checked on the APB side's own signals; DONE, RESULT, the registers from 0x040, CYCLES
+       and ``irq`` are checked in each. It failed on a copy of the RTL that gives the clear
+       precedence (``tests/cases/mutants/clear_precedence.patch``), in the case at the edge
+     - passes in the unit test on six seeds
    * - F8
      - The interface left the registers from 0x040 without a value after ABORTED and also gave
        CYCLES 0.
