@@ -18,7 +18,8 @@ MUTANT_LIBS = $(SLOW_LIBS) $(CLOCK_SLOW_LIBS) $(SRAM_LIBS)
 # The control starts peeling only on entering PHASE_PEEL, after the build is done, and every
 # decode begins with an abort or init_start that returns peeling to idle, so no peeling step
 # meets a build. A peeling step that cancels its first row operation in the cycle of a build's
-# row write would drop that write.
+# row write would drop that write. make build-invariant proves that the control keeps the two
+# apart and that the third append stage never holds up build_idle alone.
 MUTANT_TOP ?= rqd_peel
 ifeq ($(MUTANT_TOP),$(DESIGN))
 MUTANT_PARAMETERS = -G NUM_ENGINES=$(NUM_ENGINES)
