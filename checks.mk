@@ -33,7 +33,7 @@ SIGNOFF_STEPS = rebuild views signoff-whole check-floorplan check-reports xcheck
 PREREQUISITE_COMMANDS = $(SIGNOFF) $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR_TOOL) $(EQUIV_TOOL) openroad klayout \
   verilator python3 patch sha256sum
 
-.PHONY: prerequisites ci signoff model-tests unit-tests signoff-ci signoff-early signoff-whole rebuild check-reports xcheck vt-share \
+.PHONY: prerequisites ci signoff model-tests unit-tests build-invariant signoff-ci signoff-early signoff-whole rebuild check-reports xcheck vt-share \
   feed-points
 
 # Run make targets one after another, so that memory stays low, and time and count them.
@@ -85,6 +85,11 @@ signoff-eco1-checks: prerequisites
 # Model tests
 model-tests:
 	python3 -m pytest -q tests/model
+
+# Invariants of the build under the control, by induction; only a pass (exit 0) passes
+build-invariant:
+	@mkdir -p $(BUILD_DIR)/formal
+	cd tests/formal && sby -f -d $(abspath $(BUILD_DIR))/formal/build_invariant build_invariant.sby
 
 # Unit benches of the RTL, each run by its own script
 UNIT_BENCHES = $(sort $(wildcard tests/unit/*/run*.sh))
