@@ -159,7 +159,7 @@ accepted.
        every decode of every run, the gate-level runs included, and the control unit's bench
        checks the exact window and the stop with an 8-bit count.
      - every bench run, on RTL and netlists, and the control unit's bench
-     - passes in run 19
+     - passes in runs 19 and 20
    * - E2
      - New flops appear in the frozen check only under clock tree, logic or netlist, so an
        exception under placement alone matches nothing.
@@ -167,7 +167,7 @@ accepted.
      - The frozen table keeps the clock tree and excepts the new registers there, and the
        removed cone cells under placement.
      - the frozen check of release 1.1's sign-off
-     - passes in run 19
+     - passes in runs 19 and 20
    * - E3
      - New sinks can break the 380 ps insertion limit (377.6 ps before). A flop on ``clk`` by
        name hangs ahead of the trunk, one more sink on the latest register's leaf adds about
@@ -177,7 +177,7 @@ accepted.
        their limits, the stage stops on a predicted miss, and the clock report judges the
        ECO's extraction at SS and FF.
      - the clock report at SS and FF on the ECO's layout
-     - passes in run 19
+     - passes in runs 19 and 20
    * - E4
      - Repair and legalization move start cells, and repair buffers and rerouted nets don't
        follow from the synthesized difference. The new ``pclk`` flops sit beside release 1.0's
@@ -187,7 +187,7 @@ accepted.
        no cell moved or resized, cells added and removed from the patch with an allowance for
        repair buffers, rerouted nets bound at twice a trial's.
      - the frozen check's figures against the goals
-     - passes in run 19
+     - passes in runs 19 and 20
    * - E5
      - A clock gate that synthesis infers for the counter has its test enable tied to 0, and
        the scan swap ran long before, so a chain through the counter would drop bits.
@@ -195,7 +195,7 @@ accepted.
      - New flops are scan flops, every new clock gate's test enable is ``scan_en``, and the
        flops are stitched into balanced chains of their clock, with the chain report.
      - the scan shift simulation through every chain of the ECO's layout
-     - passes in run 19
+     - passes in runs 19 and 20
    * - F1
      - With any delay on the crossings the lower bound fails: a request that reaches the first
        stage 0.1 ns after a ``clk`` edge is taken 3.14 Tc after it rises.
@@ -203,14 +203,14 @@ accepted.
      - The lower bound subtracts D, the two requests' delays to their first stages, which is 0
        in the bench and bounded by the crossing constraints in the layout.
      - every bench run (D = 0)
-     - passes in run 19
+     - passes in runs 19 and 20
    * - F2
      - A leaf defined as any net reached through buffers admits a branch above a leaf, where
        four new sinks delay the latest register to about 387.6 ps.
      - medium
      - A leaf drives register clock pins and nothing else.
      - the clock report at SS and FF on the ECO's layout
-     - passes in run 19
+     - passes in runs 19 and 20
    * - F3
      - The prediction leaves out the wire to the new register, the rerouting of the leaf and
        the FF corner, and the latest register has less headroom than one pin's 2.5 ps.
@@ -218,14 +218,14 @@ accepted.
      - A leaf's driver lies within 60 um of the new register, margins of 10 ps cover what the
        prediction leaves out, and the clock report after repair judges both corners.
      - the clock report at SS and FF on the ECO's layout
-     - passes in run 19
+     - passes in runs 19 and 20
    * - F4
      - A loaded leaf moves release 1.0's hold paths (+9.35 ps at FF), and the fix, a buffer
        between two cells of release 1.0, was not allowed.
      - medium
      - Repair may insert buffers on any net, and sizes only new cells.
      - hold at FF in release 1.1's sign-off
-     - passes in run 19
+     - passes in runs 19 and 20
    * - F5
      - A core reset while the result crosses to the APB side had outcomes that the documents
        gave differently.
@@ -233,7 +233,7 @@ accepted.
      - The interface gives both outcomes (the result stands with its count, or ABORTED with
        0) and says that a decode is never reported twice.
      - bench ``+test=reset_edges``, ``+test=resets_midtraffic``
-     - passes in run 19
+     - passes in runs 19 and 20
    * - F6
      - An APB reset while a START is pending or between DONE and its acknowledge had no stated
        CYCLES.
@@ -241,7 +241,7 @@ accepted.
      - CYCLES follows RESULT: it takes a decode's count whenever RESULT takes its result, reads
        0 with ABORTED and after an APB reset.
      - bench ``+test=presetn_sweep``, ``+test=resets_midtraffic``
-     - passes in run 19
+     - passes in runs 19 and 20
    * - F7
      - A DONE_CLEAR in the cycle in which DONE rises had no stated outcome.
      - low to medium
@@ -251,7 +251,7 @@ accepted.
        checked on the APB side's own signals; DONE, RESULT, the registers from 0x040, CYCLES
        and ``irq`` are checked in each. It failed on a copy of the RTL that gives the clear
        precedence (``tests/cases/mutants/clear_precedence.patch``), in the case at the edge
-     - passes in the unit test on six seeds
+     - passes in the unit test on six seeds, and in run 20
    * - F8
      - The interface left the registers from 0x040 without a value after ABORTED and also gave
        CYCLES 0.
@@ -264,7 +264,7 @@ accepted.
      - low to medium
      - A taken START or DRAIN request loads it.
      - bench ``+test=drain``, the control unit's bench (DRAINED)
-     - passes in run 19
+     - passes in runs 19 and 20
    * - F10
      - The bound's conditions could not be checked at the ports, and a START in the first
        cycle after a reset had no stated range.
@@ -272,20 +272,20 @@ accepted.
      - The conditions are stated in port terms (six ``pclk`` cycles after ``presetn`` rises and
        after the previous DONE), and only the upper bound holds for an earlier START.
      - every bench run, which counts the decodes that it bounds and those that it doesn't
-     - passes in run 19
+     - passes in runs 19 and 20
    * - F11
      - The bound asked for more than 0xFFFFFFFF once the count stops.
      - low
      - The bound is stated on min(CYCLES, 2^32 - 1).
      - the control unit's bench (stop at 255)
-     - passes in run 19
+     - passes in runs 19 and 20
    * - F12
      - The comparison of MULADDS / (CYCLES x NUM_ENGINES) with ``peak_share_pct`` mixed a
        fraction and a percentage.
      - low
      - The bench prints 100 times the ratio as ``decode_share_pct``.
      - bench ``+test=workload``
-     - passes in run 19
+     - passes in runs 19 and 20
    * - F13
      - Taking out and putting back the fill would fail the frozen placement, and added cells
        were not mentioned.
@@ -293,7 +293,7 @@ accepted.
      - The frozen check counts no fill (seen in the trial of run 18), and new cells may be
        added anywhere.
      - the frozen check of release 1.1's sign-off
-     - passes in run 19
+     - passes in runs 19 and 20
    * - F14
      - The order of repair, fill, extraction and the clock report was not written, and repair
        could buffer a loaded leaf after the clock report.
@@ -301,7 +301,7 @@ accepted.
      - The specification gives the stages in order. Repair doesn't buffer clock nets, and the
        clock report runs on the final stage.
      - the clock report on the final stage
-     - passes in run 19
+     - passes in runs 19 and 20
 
 The second review also found statements that could not be checked as written: the leaf figures
 without a derivation, the APB side's register and the crossing's constraint unnamed, the

@@ -8,8 +8,8 @@ provide at its pins, its clocks and its supply.
 
 This guide describes release 1.1, which adds the register CYCLES to release 1.0 as a functional
 ECO on its signed-off layout. The section "Changes in release 1.1" says what changed for your
-top. Every figure in this guide comes from the layouts of run 19, which rebuilt release 1.0 and
-then release 1.1 on it, and is listed once, in the section "Figures of run 19" at the end, which
+top. Every figure in this guide comes from the layouts of run 20, which rebuilt release 1.0 and
+then release 1.1 on it, and is listed once, in the section "Figures of run 20" at the end, which
 names the step that measured it. The SRAMs have a typical Liberty view only, so every figure that
 rests on them (SRAM timing, the insertion delay of their clock pins, the power and the static
 drop) is an estimate.
@@ -29,15 +29,19 @@ the new registers in the clock tree and the cells that the change removes. For y
   by at most a few ps, as the tables below give.
 * Scan chains 0 to 14 are four or five registers longer, and chain 15 is 32 registers longer (see
   "Scan").
-* The macro holds |cells| cells without taps and fill, |cells_added| more than release 1.0.
+* The hand-off netlist holds |cells| cells, the 20 SRAMs included and taps and fill aside,
+  |cells_net| more than release 1.0's. The ECO added |cells_added| cells and removed
+  |cells_removed|.
 
-You build the views of release 1.0 from the tag ``v1.0`` with ``make gds`` and ``make views``,
-as its release notes say.
+Release 1.1 is commit c9848f2 (tag ``v1.1``), and release 1.0 is commit 3907250 (tag ``v1.0``).
+You build the views of release 1.0 from a checkout of its commit with ``make gds`` and ``make
+views``, as its release notes say.
 
 Hand-off views
 --------------
 
-You build the views from the routed layout of release 1.1 with::
+You build the views from the routed layout of release 1.1, in a checkout of commit c9848f2,
+with::
 
     make eco1-gds
     make eco1-views
@@ -93,7 +97,8 @@ This read is close to sign-off's but not exact. Sign-off's worst setup slack at 
 which is also its worst at SS. The gap of |tready_gap| comes from the register that the port
 budgets of ``clk`` count from. The session that writes the hand-off constraints picks
 ``u_dispatch.queue_term[0][2][24]$_DFFE_PP_``, which the hand-off read reaches at
-|reference_handoff| at SS, and sign-off picks a register of its own, whose arrival run 19 did not read out. The rest of the path times the same in both.
+|reference_handoff| at SS. Sign-off picks ``u_dense.u_backsub.fetch_row[1][3]$_DFF_P_``, which
+it reaches at |reference_signoff|. The rest of the path times the same in both.
 Allow for the gap at ``m_axis_tready``.
 
 .. list-table::
@@ -336,7 +341,7 @@ sign-off configuration lists the same points as its power sources.
 
 The drop budget is 2% of the supply, 14 mV, on each rail. Sign-off measures it from the feed
 points to the macro's cells, so the whole 2% is the macro's own share, and your grid's drop down
-to the feed points comes on top of it, out of your chip's budget. In run 19 the macro took
+to the feed points comes on top of it, out of your chip's budget. In run 20 the macro took
 |ir_vdd| on VDD and |ir_vss| on VSS, both at the last symbol-bank SRAM, so about 0.7% of the
 supply, 5.0 mV, is left to your grid on each rail if the chip holds 2% in all.
 
@@ -361,15 +366,17 @@ Known limits
 * The hand-off constraints need ``-reference_pin``. A timer without it must place each port
   delay at the mean arrival given in the comment for the corner it times.
 
-Figures of run 19
+Figures of run 20
 -----------------
 
-The layouts of run 19 and their views were built by ``make signoff`` from a clean checkout, and
-the whole sign-off of both releases ended SIGNOFF PASS (see the README and the record of run 19).
-The figures below are release 1.1's. Update this section with each new layout.
+The layouts of run 20 and their views were built by one ``make signoff`` of commit c9848f2 on a
+fresh clone, and the whole sign-off of both releases ended SIGNOFF PASS (record of run 20). The
+figures below are release 1.1's. Update this section with each new layout.
 
 .. |cells| replace:: 90,391
-.. |cells_added| replace:: 552
+.. |cells_net| replace:: 552
+.. |cells_added| replace:: 714
+.. |cells_removed| replace:: 162
 .. |clk_mean_ss| replace:: 354.7 ps
 .. |clk_mean_ff| replace:: 248.7 ps
 .. |pclk_mean_ss| replace:: 118.2 ps
@@ -397,7 +404,7 @@ The figures below are release 1.1's. Update this section with each new layout.
 .. |handoff_tready| replace:: +21.3 ps
 .. |tready_gap| replace:: 0.7 ps
 .. |reference_handoff| replace:: 383.6 ps
-.. |reference_signoff| replace:: not read in run 19
+.. |reference_signoff| replace:: 384.3 ps
 .. |hold_ff| replace:: +8.0 ps
 .. |arc_sdata_ss| replace:: +0.0 ps, -0.1 ps
 .. |arc_sdata_ff| replace:: -0.0 ps, +0.0 ps
@@ -430,9 +437,12 @@ The figures below are release 1.1's. Update this section with each new layout.
    * - Figure
      - Value
      - Measured by
-   * - cells without taps and fill, the 20 SRAMs included
+   * - cells of the hand-off netlist, the 20 SRAMs included, taps and fill aside
      - |cells|
-     - ``make eco1-views``, netlist check
+     - ``make eco1-views``, netlist check against the routed database
+   * - cells added and removed by the ECO against release 1.0's routed layout
+     - |cells_added|, |cells_removed|
+     - the sign-off's frozen check of release 1.1
    * - setup slack at SS, hold slack at FF
      - |setup_ss|, |hold_ff|
      - the flow's report of release 1.1's repair stage, on extracted wires
@@ -441,13 +451,13 @@ The figures below are release 1.1's. Update this section with each new layout.
      - ``make eco1-views``, new timer sessions
    * - setup slack from ``m_axis_tready`` to the egress data gate at SS, sign-off and hand-off
      - |signoff_setup|, |handoff_tready|
-     - the sign-off's slack check of release 1.1 in run 19, and one OpenSTA session on the
-       ``func`` views of run 19, read as ``make eco1-views`` reads them, with
+     - the sign-off's slack check of release 1.1 in run 20, and one OpenSTA session on the
+       ``func`` views of run 20, read as ``make eco1-views`` reads them, with
        ``report_checks -from`` the port
    * - clock arrival at the register that the budgets of ``clk`` count from, at SS, hand-off and
        sign-off
      - |reference_handoff|, |reference_signoff|
-     - the same OpenSTA session, and the sign-off's setup report of mode ``func`` at SS in run 19
+     - the same OpenSTA session, and the sign-off's setup report of mode ``func`` at SS in run 20
    * - hold slack inside the macro, SS and FF
      - |hold_inside_ss|, |hold_inside_ff|
      - ``make eco1-views``, model sessions
@@ -465,13 +475,13 @@ The figures below are release 1.1's. Update this section with each new layout.
      - timing models at a 20 ps slew
    * - ``clk`` insertion and skew among registers, SS and FF
      - |clk_insertion_ss| and |clk_skew_ss| at SS, |clk_insertion_ff| and |clk_skew_ff| at FF
-     - ``make eco1-clock-report`` in run 19, on the flow's extraction
+     - ``make eco1-clock-report`` in run 20, on the flow's extraction
    * - port arcs against the routed design
      - see "Timing at the ports"
      - ``make eco1-views``, port arc sessions
    * - workload power
      - |power|
-     - the sign-off's power check of release 1.1 in run 19
+     - the sign-off's power check of release 1.1 in run 20
    * - static drop, VDD and VSS
      - |ir_vdd|, |ir_vss|
-     - the sign-off's ir check of release 1.1 in run 19
+     - the sign-off's ir check of release 1.1 in run 20

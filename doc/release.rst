@@ -11,10 +11,16 @@ release 1.0 still rebuilds, unchanged, from the same checkout.
 Verdict
 -------
 
-Both releases are signed off in run 19::
+Release 1.1 is commit c9848f2, tagged ``v1.1``. Run 20, one ``make signoff THREADS=8
+SIGNOFF_JOBS=4`` of that commit on a fresh clone with an empty build folder, rebuilt both
+releases and signed both off, with the lock and the record judged::
 
-    SIGNOFF PASS rq_decoder: 28 passed
-    SIGNOFF PASS rq_decoder_eco1: 29 passed
+    SIGNOFF PASS rq_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rq_decoder_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every project step of the run passed (record ``runs/20_release_signoff.rst``). Commits after
+c9848f2 change the README, ``doc/``, ``runs/`` and the tools notes, and add the induction proof
+of ``make build-invariant`` (``tests/formal``), which changes no source of either release.
 
 What changed
 ------------
@@ -35,18 +41,56 @@ What changed
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 19)
+   * - Figure (run 20)
      - Release 1.0
      - Release 1.1
-(figures in the README of release 1.1)
+   * - setup slack at SS, hold slack at FF (sign-off)
+     - +22.14 ps, +9.35 ps
+     - +20.57 ps, +8.01 ps
+   * - clock insertion at SS and FF (flow's clock report)
+     - 377.6, 265.6 ps
+     - 377.4, 265.6 ps
+   * - clock skew at SS and FF (flow's clock report)
+     - 29.5, 22.0 ps
+     - 29.5, 22.2 ps
+   * - static drop, VDD and VSS (sign-off)
+     - 1.28%, 1.25%
+     - 1.28%, 1.25%
+   * - workload power (sign-off)
+     - 131.26 mW
+     - 131.48 mW
+   * - standard cells synthesized (sign-off)
+     - 74,790
+     - 75,208
+   * - standard cells placed and routed, taps, fill and SRAMs aside (sign-off)
+     - 89,819
+     - 90,371: 714 added and 162 removed by the ECO
+   * - cells in the hand-off netlist, the 20 SRAMs included (view check)
+     - 89,839
+     - 90,391
+   * - scan chain lengths, chains 0 to 14 and chain 15 (flow)
+     - 1,125 to 1,126, and 338
+     - 1,129 to 1,130, and 370
+   * - bank to engine, engine to bank (flow)
+     - +342.1 ps, +239.4 ps
+     - +340.0 ps, +239.4 ps
+   * - crossbar overflow (flow)
+     - 0
+     - 0
+   * - nets rerouted by the ECO (sign-off, frozen)
+     - not applicable
+     - 1,472 (goal at most 3,000)
+
+The ECO adds 98 registers, 66 on ``clk`` and 32 on ``pclk``, with the logic that feeds them, and
+rebuilds the input cones of the APB read data and error registers, whose 162 old cells it
+removes. Its other added cells are the buffers of its repair.
 
 Building the views
 ------------------
 
-::
+From a checkout of commit c9848f2 (tag ``v1.1``), run::
 
-    git checkout v1.1
-    make signoff
+    make signoff THREADS=8 SIGNOFF_JOBS=4
 
 ``make signoff`` rebuilds release 1.0 and then release 1.1's ECO from the RTL, writes both sets
 of views, runs the whole sign-off of each, one after the other, and the project's own checks on
@@ -71,10 +115,26 @@ alone, on release 1.0's layout, which they build first. Release 1.1's views are:
    * - parasitics
      - ``build/eco1/views/rq_decoder_ss.spef``, ``rq_decoder_ff.spef``
 
+Run 20 took 236 minutes on 15 cores, of which release 1.1's ECO, its sign-off and its
+checks took 116.
+
 Known limits
 ------------
 
-(figures in the README of release 1.1)
+* The SRAMs have a typical Liberty view only, so SRAM timing, the SRAM clock pins' insertion, the
+  power and the static drop are estimates. The kit has no layout for the four SRAM types, so the
+  GDS and the deck see only their pins.
+* One mutant survives the sign-off's mutant check (``u_peel.append3_valid`` stuck at 0 at build
+  idle, 29 of 30). ``make build-invariant``, an induction proof on the peeling unit and the
+  control added after run 20, proves it equivalent.
+* The port-side bounds of CYCLES hold exactly in a simulation without delays. In silicon the
+  crossing delays widen the lower bound, as the interface document states.
+* The deck judged 222 of the die's 1,110 windows, the sample that the sign-off command draws.
+* The hand-off views read 0.7 ps more setup slack at SS than sign-off on the path from
+  ``m_axis_tready`` to the egress data clock gate, because the port budgets of ``clk`` count from
+  another register in the hand-off constraints than in sign-off.
+* The timing models exist at SS and FF only, their delay arcs carry no derate, and they leave
+  out path exceptions with ``-through`` or ``-to``.
 
 Release 1.0
 ===========
@@ -101,10 +161,9 @@ takes them from it.
 Building the views
 ------------------
 
-::
+From a checkout of commit 3907250 (tag ``v1.0``), run::
 
-    git checkout v1.0
-    make signoff
+    make signoff THREADS=8 SIGNOFF_JOBS=4
 
 ``make signoff`` rebuilds every stage from the RTL, writes the views to ``build/views``, runs the
 whole sign-off and the project's own checks, and writes each step's result to

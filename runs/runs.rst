@@ -302,6 +302,30 @@ engine and engine to bank give the worst setup slack of those register groups.
      - 13,860
      - +340.0
      - +239.4
+   * - 20 (1.0)
+     - ab209d5
+     - 2
+     - one clean ``make signoff`` of c9848f2, SIGNOFF PASS
+     - +22.1
+     - 0.0
+     - +9.3
+     - 0, 0
+     - 0
+     - 13,785
+     - +342.1
+     - +239.4
+   * - 20 (1.1)
+     - ab209d5 with the 1.1 patch
+     - 2
+     - ECO on 20 (1.0) in the same invocation, SIGNOFF PASS
+     - +20.6
+     - 0.0
+     - +8.0
+     - 0, 0
+     - 0
+     - 13,860
+     - +340.0
+     - +239.4
 
 The SRAMs add 47,312 um2 in every run. Rows marked 1.1 are release 1.1's ECO on the layout of
 release 1.0 in the same run, whose figures are those of the ECO's repair stage. Up to run 10 the routed figures are those of the router's
@@ -403,9 +427,24 @@ sign-off's ir check where it ran, and the flow's estimate otherwise.
      - 29.5, 22.2
      - 53.8, 29.5
      - 1.28%, 1.25%
+   * - 20 (1.0)
+     - 55.9%
+     - 2.0%
+     - 377.6, 265.6
+     - 29.5, 22.0
+     - 53.7, 29.5
+     - 1.28%, 1.25%
+   * - 20 (1.1)
+     - 55.9%
+     - 2.0%
+     - 377.4, 265.6
+     - 29.5, 22.2
+     - 53.8, 29.5
+     - 1.28%, 1.25%
 
 Records: ``01_first_placement.rst``, ``02_engine_count.rst``, ``03_first_route.rst``,
 ``04_clock_trunk.rst``, ``05_routed_two_engines.rst``, ``06_first_signoff.rst``,
 ``07_second_signoff.rst``, ``09_power_mesh.rst``, ``10_timing_correlation.rst``,
 ``11_rail_end_stacks.rst``, ``14_clean_signoff.rst``, ``15_release_signoff.rst``, ``16_clock_trunk_trials.rst``,
-``17_release_signoff.rst``, ``18_eco_trials.rst``, ``19_release_signoff.rst``.
+``17_release_signoff.rst``, ``18_eco_trials.rst``, ``19_release_signoff.rst``,
+``20_release_signoff.rst``.
