@@ -178,11 +178,11 @@ $(FLOW_DIR)/7_1_eco.odb: $(call layout_key,7_1_eco,flow/eco.tcl $(FINAL_TIMING_I
 $(FLOW_DIR)/7_final.gds: $(call content_key,gds,flow/gds.py $(KEY_DIR)/7_1_eco.key) | $(FLOW_DIR)/7_1_eco.odb
 	GDS_DEF=$(FLOW_DIR)/7_1_eco.def GDS_OUT=$@ klayout -zz -r flow/gds.py
 
-# Picture of the routed layout of the current release, 1.1's ECO, committed as doc/layout.png
+# Picture of the routed layout, committed as doc/layout.png
 PICTURE_WIDTH ?= 1400
 PICTURE_GRID_WEIGHT ?= 0.3
-PICTURE_STAGE ?= $(BUILD_DIR)/eco1/flow/eco1_2_repair
-PICTURE_LAYOUT_KEY ?= $(KEY_DIR)/eco1_2_repair.key
+PICTURE_STAGE ?= $(FLOW_DIR)/7_1_eco
+PICTURE_LAYOUT_KEY ?= $(KEY_DIR)/7_1_eco.key
 doc/layout.png: $(call content_key,picture,flow/picture.tcl flow/picture.py flow/png_note.py $(PICTURE_LAYOUT_KEY),PICTURE_WIDTH PICTURE_GRID_WEIGHT) \
   | $(PICTURE_STAGE).odb
 	mkdir -p $(FLOW_DIR)/picture $(FLOW_DIR)/logs
@@ -259,4 +259,3 @@ run:
 	$(call run_layout,$(SCRIPT),scratch)
 include checks.mk
 include views.mk
-include eco.mk

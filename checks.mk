@@ -12,7 +12,7 @@ CHECKS_DIR = $(BUILD_DIR)/checks
 # of lines and branches
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 
-# Stages that the checks read: CI routes in detail and stops, sign-off goes on to the ECO. Only
+# Stages that the checks read: CI routes in detail and stops, sign-off goes on to the timing ECO. Only
 # global route writes the overflow, and detailed route writes no timing.
 CHECK_STAGE ?= 5_2_detail_route
 REPORT_STAGE ?= 5_1_global_route
@@ -22,12 +22,9 @@ CI_STAGES = CHECK_STAGE=5_2_detail_route REPORT_STAGE=5_1_global_route EQUIV_STA
 SIGNOFF_STAGES = CHECK_STAGE=7_1_eco REPORT_STAGE=7_1_eco EQUIV_STAGE=7_1_eco \
   SCAN_NETLIST=$(FLOW_DIR)/7_1_eco.v CLOCK_STAGE=7_1_eco CLOCK_PARASITICS=extracted
 
-CI_STEPS = model-tests signoff-ci route signoff-early check-floorplan check-reports xcheck vt-share equiv \
-  eco1-signoff-ci eco1 eco1-signoff-early eco1-check-reports eco1-equiv
-ECO1_CHECK_STEPS = eco1-views eco1-check-floorplan eco1-check-reports eco1-xcheck eco1-vt-share eco1-equiv \
-  eco1-scan-shift eco1-clock-report eco1-feed-points eco1-frozen-except eco1-unit-tests
+CI_STEPS = model-tests signoff-ci route signoff-early check-floorplan check-reports xcheck vt-share equiv
 SIGNOFF_STEPS = rebuild views signoff-whole check-floorplan check-reports xcheck vt-share equiv scan-shift clock-report \
-  feed-points model-tests unit-tests eco1-rebuild eco1-signoff-whole $(ECO1_CHECK_STEPS)
+  feed-points model-tests unit-tests
 
 # Commands that the build and the checks call, beside the tools of tools/
 PREREQUISITE_COMMANDS = $(SIGNOFF) $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR_TOOL) $(EQUIV_TOOL) openroad klayout \
@@ -62,25 +59,14 @@ endef
 prerequisites:
 	python3 scripts/check_prerequisites.py --commands $(PREREQUISITE_COMMANDS) --requirements model/requirements.txt
 
-# CI times only the stages that it checks: release 1.0's fill and ECO stages are extracted for
-# the release 1.1 ECO that starts from them, and timed at sign-off
+# CI routes in detail and checks that stage
 ci: prerequisites
-	$(call run_steps,ci,$(CI_STEPS),$(CI_STAGES) STAGE_TIMING_REPORTS=0)
+	$(call run_steps,ci,$(CI_STEPS),$(CI_STAGES))
 
-# Rebuild every stage of both releases from the RTL to GDS and the hand-off views, then run the
-# whole sign-off of each, one after the other, and every own check and test on both layouts
+# Rebuild every stage from the RTL to GDS and the hand-off views, then run the whole sign-off and
+# every own check and test on the layout
 signoff: prerequisites
 	$(call run_steps,signoff,$(SIGNOFF_STEPS),$(SIGNOFF_STAGES))
-
-# Rebuild release 1.1's ECO alone, on the layout of release 1.0 that the build folder holds, and
-# run its whole sign-off and its own checks
-.PHONY: signoff-eco1 signoff-eco1-checks
-signoff-eco1: prerequisites
-	$(call run_steps,signoff_eco1,eco1-rebuild eco1-signoff-whole $(ECO1_CHECK_STEPS),$(SIGNOFF_STAGES))
-
-# Release 1.1's own checks alone, on its built layout
-signoff-eco1-checks: prerequisites
-	$(call run_steps,signoff_eco1_checks,$(ECO1_CHECK_STEPS),$(SIGNOFF_STAGES))
 
 # Model tests
 model-tests:

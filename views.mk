@@ -6,7 +6,7 @@ VIEWS_STAGE = $(FLOW_DIR)/7_1_eco
 VIEWS_CORNERS = ss ff
 VIEWS_MODES = func shift
 VIEWS_LAYOUT_KEY = $(KEY_DIR)/7_1_eco.key
-# A second set of views, such as release 1.1's, takes its own key names, flow folder and stage
+# A second set of views takes its own key names, flow folder and stage
 VIEWS_KEY_PREFIX ?=
 export VIEWS_FLOW_DIR ?= $(FLOW_DIR)
 HANDOFF_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)

@@ -39,7 +39,7 @@ switch $view {
   }
 }
 
-# Open the routed design: release 1.0's ECO stage, or the stage that VIEWS_STAGE_NAME names
+# Open the routed design: the timing ECO stage, or the stage that VIEWS_STAGE_NAME names
 set stage [expr {[info exists ::env(VIEWS_STAGE_NAME)] ? $::env(VIEWS_STAGE_NAME) : "7_1_eco"}]
 read_db $flow_dir/$stage.odb
 puts "views: opened $stage for $view"

@@ -122,6 +122,7 @@ module rq_decoder #(
   logic [7:0] status_inactive_count;
   logic [31:0] status_muladd_count;
   logic [31:0] status_pivot_signature;
+  logic [31:0] status_cycles;
   logic apb_pready;
 
   rqd_apb_regs #(
@@ -159,7 +160,8 @@ module rq_decoder #(
     .status_rx_dropped(status_rx_dropped),
     .status_inactive_count(status_inactive_count),
     .status_muladd_count(status_muladd_count),
-    .status_pivot_signature(status_pivot_signature)
+    .status_pivot_signature(status_pivot_signature),
+    .status_cycles(status_cycles)
   );
 
   // Close the APB port from the reset's assertion until its synchronized release
@@ -190,6 +192,7 @@ module rq_decoder #(
     .status_inactive_count(status_inactive_count),
     .status_muladd_count(status_muladd_count),
     .status_pivot_signature(status_pivot_signature),
+    .status_cycles(status_cycles),
     .ingress_done(ingress_done),
     .build_done(build_done),
     .peel_done(peel_done),

@@ -35,7 +35,8 @@ module rqd_apb_regs #(
   input  logic [15:0] status_rx_dropped,
   input  logic [7:0] status_inactive_count,
   input  logic [31:0] status_muladd_count,
-  input  logic [31:0] status_pivot_signature
+  input  logic [31:0] status_pivot_signature,
+  input  logic [31:0] status_cycles
 );
 
   import rqd_pkg::*;
@@ -52,6 +53,7 @@ module rqd_apb_regs #(
   localparam logic [4:0] WORD_INACTIVE = 5'd18;
   localparam logic [4:0] WORD_MULADDS = 5'd19;
   localparam logic [4:0] WORD_PIVOT_SIGNATURE = 5'd20;
+  localparam logic [4:0] WORD_CYCLES = 5'd21;
 
   localparam int PARAMS = 7;
   localparam logic [31:0] ID_VALUE = 32'h5251_4400 | 32'(NUM_ENGINES);
@@ -98,6 +100,7 @@ module rqd_apb_regs #(
   logic [7:0] inactive_count;
   logic [31:0] muladd_count;
   logic [31:0] pivot_signature;
+  logic [31:0] cycles;
   logic [15:0] param [PARAMS];
 
   // Handshake state
@@ -190,6 +193,10 @@ module rqd_apb_regs #(
         WORD_PIVOT_SIGNATURE: begin
           address_known = 1'b1;
           read_value = pivot_signature;
+        end
+        WORD_CYCLES: begin
+          address_known = 1'b1;
+          read_value = cycles;
         end
         default: begin
           if (word >= WORD_PARAM_K && word <= WORD_PARAM_P) begin
@@ -355,6 +362,7 @@ module rqd_apb_regs #(
       inactive_count <= 8'd0;
       muladd_count <= 32'd0;
       pivot_signature <= 32'd0;
+      cycles <= 32'd0;
     end
     else begin
       irq_enable <= irq_enable_next;
@@ -378,6 +386,7 @@ module rqd_apb_regs #(
         inactive_count <= status_inactive_count;
         muladd_count <= status_muladd_count;
         pivot_signature <= status_pivot_signature;
+        cycles <= status_cycles;
       end
       else if (abort_event) begin
         result <= RESULT_ABORTED;
@@ -386,6 +395,7 @@ module rqd_apb_regs #(
         inactive_count <= 8'd0;
         muladd_count <= 32'd0;
         pivot_signature <= 32'd0;
+        cycles <= 32'd0;
       end
     end
   end

@@ -1,6 +1,8 @@
 // Decode control
 
-module rqd_ctrl (
+module rqd_ctrl #(
+  parameter int CYCLE_WIDTH = 32
+) (
   input  logic clk,
   input  logic reset,
   input  logic apb_reset,
@@ -25,6 +27,7 @@ module rqd_ctrl (
   output logic [7:0] status_inactive_count,
   output logic [31:0] status_muladd_count,
   output logic [31:0] status_pivot_signature,
+  output logic [CYCLE_WIDTH-1:0] status_cycles,
   input  logic ingress_done,
   input  logic build_done,
   input  logic peel_done,
@@ -117,6 +120,13 @@ module rqd_ctrl (
   logic build_seen;
   logic unit_seen;
   logic phase_work_done;
+  localparam int LOW_WIDTH = CYCLE_WIDTH / 2;
+  localparam int HIGH_WIDTH = CYCLE_WIDTH - LOW_WIDTH;
+  logic [CYCLE_WIDTH-1:0] cycle_count;
+  logic [LOW_WIDTH-1:0] cycle_low;
+  logic [HIGH_WIDTH-1:0] cycle_high;
+  logic cycle_low_full;
+  logic cycle_high_full;
 
   // Take a request only from an idle core that has seen the request low since either reset.
   // After its own reset the core first waits for the APB side to have seen that reset and let
@@ -421,6 +431,31 @@ module rqd_ctrl (
     end
   end
 
+  // Count the decode's cycles
+  // The count starts at 1 in the cycle that takes the request, so that the value held when the
+  // done request rises is the number of cycles between the two, and it stops at all ones. The
+  // low half counts every busy cycle, and the high half takes its carry from a register that
+  // flags a low half of all ones a cycle ahead, so that no carry runs through the whole count.
+  // Like the status registers that it feeds, the count has no reset.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      cycle_low <= LOW_WIDTH'(1);
+      cycle_high <= '0;
+      cycle_low_full <= 1'b0;
+      cycle_high_full <= 1'b0;
+    end
+    else if (core_busy & ~(cycle_low_full & cycle_high_full)) begin
+      cycle_low <= cycle_low + LOW_WIDTH'(1);
+      cycle_low_full <= cycle_low == {{(LOW_WIDTH - 1){1'b1}}, 1'b0};
+      if (cycle_low_full) begin
+        cycle_high <= cycle_high + HIGH_WIDTH'(1);
+        cycle_high_full <= cycle_high == {{(HIGH_WIDTH - 1){1'b1}}, 1'b0};
+      end
+    end
+  end
+
+  assign cycle_count = {cycle_high, cycle_low};
+
   // Hold the result for the APB side from the request to the acknowledge
   always_ff @(posedge clk) begin
     if ((done_step == DONE_WAIT_IDLE) & dispatch_idle) begin
@@ -430,6 +465,7 @@ module rqd_ctrl (
       status_inactive_count <= inactive_count;
       status_muladd_count <= muladd_count;
       status_pivot_signature <= pivot_signature;
+      status_cycles <= cycle_count;
     end
   end
 

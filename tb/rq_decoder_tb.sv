@@ -47,6 +47,7 @@ module rq_decoder_tb;
   localparam logic [11:0] REG_INACTIVE = 12'h048;
   localparam logic [11:0] REG_MULADDS = 12'h04C;
   localparam logic [11:0] REG_PIVOT_SIGNATURE = 12'h050;
+  localparam logic [11:0] REG_CYCLES = 12'h054;
 
   localparam logic [31:0] CTRL_START = 32'h0000_0001;
   localparam logic [31:0] CTRL_DRAIN = 32'h0000_0002;
@@ -168,6 +169,24 @@ module rq_decoder_tb;
   int    num_engines = 0;
   longint clk_cycle = 0;
 
+  // Decode awaiting its CYCLES read
+  bit      decode_open = 0;
+  bit      decode_in_bounds = 0;
+  longint  decode_start_edge = 0;
+  int      decode_core_resets = 0;
+  int      decode_apb_resets = 0;
+  int      setup_core_resets = 0;
+  int      setup_apb_resets = 0;
+  bit      setup_resets_high = 0;
+  longint  ctrl_write_edge = 0;
+  bit      ctrl_irq_enable = 0;
+  int      decodes_started = 0;
+  int      cycles_bounded_irq = 0;
+  int      cycles_bounded_reads = 0;
+  int      cycles_aborted = 0;
+  int      cycles_unbounded = 0;
+  int      cycles_reset = 0;
+
   // Vectors, two slots
   logic [31:0] vectors [2*VECTOR_WORDS];
   logic [31:0] load_buffer [VECTOR_WORDS];
@@ -176,6 +195,11 @@ module rq_decoder_tb;
   // Error reporting
   task automatic finish_bench();
     int total;
+    $display("%s: CYCLES checked on %0d of %0d decodes", test_name,
+             cycles_bounded_irq + cycles_bounded_reads + cycles_aborted + cycles_unbounded + cycles_reset, decodes_started);
+    $display("%s: CYCLES in bounds %0d at the irq edge and %0d between STATUS reads, %0d ABORTED at 0, %0d not bounded",
+             test_name, cycles_bounded_irq, cycles_bounded_reads, cycles_aborted, cycles_unbounded);
+    $display("%s: CYCLES at 0 on %0d decodes whose result a reset took before it was read", test_name, cycles_reset);
     total = errors + port_violations;
     $display("%s: %0d errors, %0d port violations at %0.3f ns", test_name, errors, port_violations, $realtime);
     if (total == 0) begin
@@ -471,11 +495,39 @@ module rq_decoder_tb;
   // irq after each pclk edge, numbered from 1
   longint pclk_edges = 0;
   bit     irq_after_edge [64];
+  bit     irq_before = 0;
+  longint irq_rise_edge = 0;
 
   always @(posedge pclk) begin
     #0.5;
     pclk_edges++;
     irq_after_edge[pclk_edges % 64] = irq;
+    if (irq === 1'b1 && irq_before !== 1'b1) begin
+      irq_rise_edge = pclk_edges;
+    end
+    irq_before = irq;
+  end
+
+  // Resets seen by the decode windows
+  localparam longint PCLK_PERIOD_PS = 5000;
+  longint  clk_period_ps = 833;
+  int      core_resets = 0;
+  int      apb_resets = 0;
+  realtime presetn_rise_time = 0.0;
+  logic [31:0] cycles_held = '0;
+
+  always @(negedge rst_n) begin
+    core_resets++;
+  end
+
+  // Clear the bench's copy of CYCLES with the registers
+  always @(negedge presetn) begin
+    apb_resets++;
+    cycles_held = '0;
+  end
+
+  always @(posedge presetn) begin
+    presetn_rise_time = $realtime;
   end
 
   // APB master: one process runs the accesses that the tasks below request
@@ -514,6 +566,30 @@ module rq_decoder_tb;
     paddr <= apb_address;
     pwdata <= apb_write ? apb_wdata : $urandom;
     apb_phase = 1;
+    setup_core_resets = core_resets;
+    setup_apb_resets = apb_resets;
+    setup_resets_high = rst_n && presetn;
+  endtask
+
+  // Note each CTRL write, and open a decode on an accepted START or DRAIN. The bounds on CYCLES
+  // cover it only if no reset falls from the write's setup phase on and presetn rose three pclk
+  // cycles or more before the write ends.
+  task automatic note_ctrl_write();
+    ctrl_write_edge = apb_done_edge;
+    ctrl_irq_enable = apb_wdata[8];
+    if (apb_slverr || !(apb_wdata[0] ^ apb_wdata[1])) begin
+      return;
+    end
+    if (decode_open) begin
+      fail("bench: a decode started before CYCLES of the one before was read");
+    end
+    decode_open = 1'b1;
+    decodes_started++;
+    decode_start_edge = apb_done_edge;
+    decode_core_resets = setup_core_resets;
+    decode_apb_resets = setup_apb_resets;
+    decode_in_bounds = setup_resets_high && rst_n && presetn
+                       && $realtime - presetn_rise_time >= 3.0 * real'(PCLK_PERIOD_PS) / 1000.0;
   endtask
 
   always @(posedge pclk) begin
@@ -531,6 +607,9 @@ module rq_decoder_tb;
         apb_rdata_each[apb_beat % 16] = prdata;
         apb_beat++;
         apb_slverr = pslverr;
+        if (apb_ok && apb_write && apb_address[11:2] == REG_CTRL[11:2]) begin
+          note_ctrl_write();
+        end
         apb_repeat--;
         if (apb_ok && apb_repeat > 0) begin
           apb_setup();
@@ -732,6 +811,97 @@ module rq_decoder_tb;
       if ((status & STATUS_BUSY) != 0 && (status & STATUS_DONE) != 0) begin
         fail($sformatf("STATUS %h has BUSY and DONE together", status));
       end
+      if ((status & STATUS_DONE) != 0 && decode_open) begin
+        check_cycles(status);
+      end
+    endtask
+
+    // Read CYCLES at the first DONE of a decode. ABORTED must read 0, a decode that the bounds cover must
+    // lie within them, and any other decode is only counted.
+    static task check_cycles(input logic [31:0] status);
+      logic [31:0] cycles;
+      longint      first_edge;
+      longint      last_edge;
+      longint      low_ps;
+      longint      high_ps;
+      bit          exact;
+      string       how;
+      decode_open = 1'b0;
+      reg_read(REG_CYCLES, cycles);
+      cycles_held = cycles;
+      if (status_result(status) == RESULT_ABORTED) begin
+        cycles_aborted++;
+        if (cycles !== 32'h0) begin
+          fail($sformatf("CYCLES reads %0d with the result ABORTED, expected 0", cycles));
+        end
+        return;
+      end
+      if (!decode_in_bounds || core_resets != decode_core_resets || apb_resets != decode_apb_resets
+          || (status & STATUS_ORPHAN) != 0) begin
+        cycles_unbounded++;
+        step($sformatf("CYCLES %0d, not bounded, as a reset came during the decode or too soon before it", cycles));
+        return;
+      end
+
+      // Bound DONE's edge by the STATUS reads around it. A read that ends up to two edges after DONE rose
+      // may still show it low.
+      first_edge = not_done_read_edge - 2;
+      if (first_edge < decode_start_edge) begin
+        first_edge = decode_start_edge;
+      end
+      last_edge = done_read_edge;
+
+      // Take DONE's edge from irq, one edge later, if IRQ_ENABLE was last written two edges before that
+      exact = ctrl_irq_enable && ctrl_write_edge <= irq_rise_edge - 2 && irq_rise_edge - 1 >= first_edge
+              && irq_rise_edge - 1 <= last_edge;
+      if (exact) begin
+        first_edge = irq_rise_edge - 1;
+        last_edge = first_edge;
+        cycles_bounded_irq++;
+        how = "at the irq edge";
+      end
+      else begin
+        cycles_bounded_reads++;
+        how = "between STATUS reads";
+      end
+
+      // Check W - 4 Tp - 3 Tc <= CYCLES Tc < W - 3 Tp - 2 Tc in picoseconds
+      low_ps = (first_edge - decode_start_edge - 4) * PCLK_PERIOD_PS - 3 * clk_period_ps;
+      high_ps = (last_edge - decode_start_edge - 3) * PCLK_PERIOD_PS - 2 * clk_period_ps;
+      step($sformatf("CYCLES %0d, W %0d to %0d pclk cycles %s", cycles, first_edge - decode_start_edge,
+                     last_edge - decode_start_edge, how));
+      if (longint'(cycles) * clk_period_ps < low_ps || longint'(cycles) * clk_period_ps >= high_ps) begin
+        fail($sformatf("CYCLES reads %0d, outside %0.2f to below %0.2f clk cycles for W of %0d to %0d pclk cycles (%s)",
+                       cycles, real'(low_ps) / real'(clk_period_ps), real'(high_ps) / real'(clk_period_ps),
+                       first_edge - decode_start_edge, last_edge - decode_start_edge, how));
+      end
+    endtask
+
+    // Expect CYCLES at 0 after presetn, unless the STATUS read after it shows that a result arrived
+    static task expect_cycles_reset(input string what);
+      logic [31:0] cycles;
+      logic [31:0] status;
+      reg_read(REG_CYCLES, cycles);
+      read_status(status);
+      if ((status & STATUS_DONE) != 0) begin
+        step($sformatf("%s: CYCLES %0d, read as the result arrived, so not held to 0", what, cycles));
+      end
+      else if (cycles !== 32'h0) begin
+        fail($sformatf("%s: CYCLES reads %0d, expected 0", what, cycles));
+      end
+      else begin
+        step($sformatf("%s: CYCLES 0", what));
+      end
+    endtask
+
+    // Close a decode whose result a reset took before the bench read it
+    static task cycles_lost(input string what);
+      if (!decode_open) begin
+        fail($sformatf("bench: %s with no decode open", what));
+      end
+      decode_open = 1'b0;
+      cycles_reset++;
+      reg_expect(REG_CYCLES, 0, {"CYCLES after ", what});
     endtask
 
     // irq as sampled after a pclk edge; edges older than the history read as X
@@ -828,6 +998,7 @@ module rq_decoder_tb;
     static task check_counters(input int slot, input int result, input string when = "");
       reg_expect(REG_RX_STORED, head(slot, HEAD_STORED), {"RX_STORED", when});
       reg_expect(REG_RX_DROPPED, head(slot, HEAD_DROPPED), {"RX_DROPPED", when});
+      reg_expect(REG_CYCLES, cycles_held, {"CYCLES", when});
       if (result == RESULT_SUCCESS || result == RESULT_RANK) begin
         reg_expect(REG_INACTIVE, head(slot, HEAD_U), {"INACTIVE", when});
         reg_expect(REG_MULADDS, head(slot, HEAD_MULADDS), {"MULADDS", when});
@@ -901,6 +1072,9 @@ module rq_decoder_tb;
       else begin
         check_irq_bounds(write_edge, irq_at(write_edge - 2), 1'b0, "DONE_CLEAR");
       end
+      if ((status_done & STATUS_DONE) != 0) begin
+        reg_expect(REG_CYCLES, cycles_held, "CYCLES after DONE_CLEAR");
+      end
     endtask
 
     // A whole decode of one case; the input may already be on offer
@@ -967,6 +1141,7 @@ module rq_decoder_tb;
       logic [31:0] status;
       longint      cycles;
       longint      share;
+      longint      decode_share;
       realtime     end_time;
       load_case(0, "workload");
       step($sformatf("NUM_ENGINES %0d", num_engines));
@@ -978,6 +1153,13 @@ module rq_decoder_tb;
       end_time = out_last_time;
       check_done(0, status, 1'b1, 1'b0);
       clear_done();
+      if (cycles_held == 0) begin
+        fail("workload: CYCLES reads 0");
+        decode_share = 0;
+      end
+      else begin
+        decode_share = (10000 * longint'(head(0, HEAD_MULADDS))) / (longint'(num_engines) * longint'(cycles_held));
+      end
       cycles = out_last_cycle - in_last_cycle;
       if (cycles <= 0 || out_beats_taken != 2*head(0, HEAD_K)) begin
         fail("workload: no complete output to measure");
@@ -988,6 +1170,7 @@ module rq_decoder_tb;
                      head(0, HEAD_MULADDS), num_engines, cycles));
       $display("FIGURE cycles %0d", cycles);
       $display("FIGURE peak_share_pct %0d.%02d", share / 100, share % 100);
+      $display("FIGURE decode_share_pct %0d.%02d", decode_share / 100, decode_share % 100);
       $display("FIGURE workload_start_ns %0.3f", start_time);
       $display("FIGURE workload_end_ns %0.3f", end_time);
       if (share < 3334) begin
@@ -1121,6 +1304,7 @@ module rq_decoder_tb;
         if (irq !== 1'b0) begin
           fail("irq high after presetn");
         end
+        expect_cycles_reset("presetn pulse");
 
         // Either an orphan result, or a clean state if DONE had risen before the pulse
         read_status(status);
@@ -1151,6 +1335,7 @@ module rq_decoder_tb;
           expect_idle("late DONE after presetn");
           reg_expect(REG_RX_STORED, 0, "RX_STORED after presetn");
           reg_expect(REG_MULADDS, 0, "MULADDS after presetn");
+          cycles_lost("a presetn pulse after DONE");
         end
         if (out_beats_left != 0) begin
           fail($sformatf("%0d output beats missing after presetn", out_beats_left));
@@ -1410,6 +1595,7 @@ module rq_decoder_tb;
         end
       join
       repeat (3) @(posedge pclk);
+      expect_cycles_reset("presetn in a STATUS read");
       wait_done(decode_timeout_cycles(1), status, 1'b1);
       check_done(1, status, 1'b0, 1'b1);
       clear_done();
@@ -1437,6 +1623,7 @@ module rq_decoder_tb;
       reg_expect(REG_PARAM_K, 0, "PARAM_K after both resets");
       reg_expect(REG_RX_STORED, 0, "RX_STORED after both resets");
       reg_expect(REG_CTRL, 0, "CTRL after both resets");
+      cycles_lost("both resets");
       run_case(0, 0, 0, 100, 0, 1'b1);
     endtask
 
@@ -1471,11 +1658,13 @@ module rq_decoder_tb;
     static task test_failures();
       logic [31:0] status;
       int          kept_dropped;
+      logic [31:0] kept_cycles;
       load_case(0, "k10_rank");
       run_case(0, 10, 0, 100, 0, 1'b1);
       load_case(0, "k10_param");
       run_case(0, 30, 0, 100, 0, 1'b1);
       kept_dropped = head(0, HEAD_DROPPED);
+      kept_cycles = cycles_held;
 
       step("refused writes while BUSY, the PARAMETER result kept until the next DONE");
       load_case(0, "k10_oneloss");
@@ -1508,6 +1697,7 @@ module rq_decoder_tb;
       reg_write(REG_CTRL, CTRL_IRQ_ENABLE);
       reg_expect(REG_RX_STORED, 0, "RX_STORED of the PARAMETER result during the next decode");
       reg_expect(REG_RX_DROPPED, kept_dropped, "RX_DROPPED of the PARAMETER result during the next decode");
+      reg_expect(REG_CYCLES, kept_cycles, "CYCLES of the PARAMETER result during the next decode");
       read_status(status);
       if ((status & STATUS_BUSY) == 0) begin
         fail($sformatf("STATUS %h: the slow input should keep the decode BUSY", status));
@@ -1642,6 +1832,7 @@ module rq_decoder_tb;
                        apb_rdata));
       end
       reg_expect(REG_PARAM_K, 0, "PARAM_K after presetn");
+      expect_cycles_reset("presetn during a decode");
       reg_write(REG_CTRL, CTRL_START | CTRL_IRQ_ENABLE, 1'b1);
       reg_expect(REG_CTRL, CTRL_IRQ_ENABLE, "IRQ_ENABLE after a START refused for an orphan");
       wait_done(decode_timeout_cycles(0), status, 1'b1);
@@ -1664,6 +1855,7 @@ module rq_decoder_tb;
         fail($sformatf("first CTRL write after presetn: completed %0b, pslverr %0b", apb_ok, apb_slverr));
       end
       reg_expect(REG_CTRL, CTRL_IRQ_ENABLE, "CTRL after the first write after presetn");
+      expect_cycles_reset("presetn during the output");
       wait_done(decode_timeout_cycles(1), status, 1'b1);
       check_done(1, status, 1'b1, 1'b1);
       clear_done();
@@ -1708,9 +1900,9 @@ module rq_decoder_tb;
     static task test_apb();
       logic [11:0] params [7] = '{REG_PARAM_K, REG_PARAM_KPRIME, REG_PARAM_J, REG_PARAM_S, REG_PARAM_H, REG_PARAM_W,
                                   REG_PARAM_P};
-      logic [11:0] read_only [8] = '{REG_ID, REG_STATUS, REG_RX_STORED, REG_RX_DROPPED, REG_INACTIVE, REG_MULADDS,
-                                     REG_PIVOT_SIGNATURE, REG_ID};
-      logic [11:0] unmapped [12] = '{12'h02C, 12'h030, 12'h038, 12'h03C, 12'h054, 12'h058, 12'h080, 12'h100,
+      logic [11:0] read_only [9] = '{REG_ID, REG_STATUS, REG_RX_STORED, REG_RX_DROPPED, REG_INACTIVE, REG_MULADDS,
+                                     REG_PIVOT_SIGNATURE, REG_CYCLES, REG_ID};
+      logic [11:0] unmapped [12] = '{12'h02C, 12'h030, 12'h038, 12'h03C, 12'h058, 12'h05C, 12'h080, 12'h100,
                                      12'h7FC, 12'h804, 12'h810, 12'hFFC};
       logic [31:0] status;
       logic [31:0] id;
@@ -1730,6 +1922,7 @@ module rq_decoder_tb;
       reg_expect(REG_INACTIVE, 0, "INACTIVE reset value");
       reg_expect(REG_MULADDS, 0, "MULADDS reset value");
       reg_expect(REG_PIVOT_SIGNATURE, 0, "PIVOT_SIGNATURE reset value");
+      reg_expect(REG_CYCLES, 0, "CYCLES reset value");
       reg_expect(REG_DONE_CLEAR, 0, "DONE_CLEAR read");
       if (irq !== 1'b0) begin
         fail("irq high after reset");
@@ -1775,6 +1968,7 @@ module rq_decoder_tb;
       reg_expect(REG_INACTIVE, 0, "INACTIVE after a refused write");
       reg_expect(REG_MULADDS, 0, "MULADDS after a refused write");
       reg_expect(REG_PIVOT_SIGNATURE, 0, "PIVOT_SIGNATURE after a refused write");
+      reg_expect(REG_CYCLES, 0, "CYCLES after a refused write");
 
       step("addresses outside the table");
       foreach (unmapped[i]) begin
@@ -1798,6 +1992,9 @@ module rq_decoder_tb;
       wait_done(decode_timeout_cycles(0), status);
       check_done(0, status, 1'b0, 1'b0);
       reg_expect(REG_DONE_CLEAR, 0, "DONE_CLEAR read with DONE high");
+      reg_expect(REG_CYCLES | 12'h003, cycles_held, "CYCLES read at byte address 0x057");
+      reg_write(REG_CYCLES, 32'h0, 1'b1);
+      reg_expect(REG_CYCLES, cycles_held, "CYCLES after a refused write with DONE high");
       reg_write(REG_CTRL, CTRL_IRQ_ENABLE);
       check_irq_step(apb_done_edge, 1'b0, 1'b1, "IRQ_ENABLE set with DONE high");
       reg_write(REG_CTRL, 0);
@@ -1875,6 +2072,7 @@ module rq_decoder_tb;
       end
       reg_expect(REG_PARAM_K, 0, "PARAM_K after presetn in test mode");
       reg_expect(REG_STATUS, 0, "STATUS after presetn in test mode");
+      reg_expect(REG_CYCLES, 0, "CYCLES after presetn in test mode");
 
       // Pulse rst_n between two clk edges and away from pclk edges while the input port is open. The gating of
       // s_axis_tready must end with the pulse, as it follows the pin in test mode.
@@ -1937,6 +2135,7 @@ module rq_decoder_tb;
       reg_expect(REG_INACTIVE, 0, "INACTIVE after presetn");
       reg_expect(REG_MULADDS, 0, "MULADDS after presetn");
       reg_expect(REG_PIVOT_SIGNATURE, 0, "PIVOT_SIGNATURE after presetn");
+      reg_expect(REG_CYCLES, 0, "CYCLES after presetn");
       run_case(0, 20, 0, 80, 0, 1'b1);
     endtask
 
@@ -2145,6 +2344,7 @@ module rq_decoder_tb;
       pclk_phase_ns = phase_override;
     end
     period_ps = int'(clk_period_ns * 1000.0);
+    clk_period_ps = longint'(period_ps);
     clk_high_ns = (period_ps / 2) / 1000.0;
     clk_low_ns = (period_ps - period_ps / 2) / 1000.0;
     case (test_name)
@@ -2187,6 +2387,14 @@ module rq_decoder_tb;
       "drain":             Bench::test_drain();
       default:             fail({"unknown test ", test_name});
     endcase
+
+    // Check that every decode had its CYCLES read
+    if (decodes_started == 0) begin
+      fail("no decode whose CYCLES could be checked");
+    end
+    if (decode_open) begin
+      fail("the last decode ended the run with CYCLES not read");
+    end
 
     repeat (20) @(posedge pclk);
     finish_bench();

@@ -17,8 +17,13 @@ module ctrl_tb;
   localparam logic [11:0] ADDRESS_INACTIVE = 12'h048;
   localparam logic [11:0] ADDRESS_MULADDS = 12'h04C;
   localparam logic [11:0] ADDRESS_PIVOT_SIGNATURE = 12'h050;
+  localparam logic [11:0] ADDRESS_CYCLES = 12'h054;
 
   localparam int CLK_HALF_PS = 417;
+
+  // Narrow cycle count, so that a decode of a few hundred cycles saturates it
+  localparam int CYCLE_WIDTH = 8;
+  localparam logic [31:0] CYCLES_LIMIT = 32'((1 << CYCLE_WIDTH) - 1);
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -121,6 +126,7 @@ module ctrl_tb;
   logic [7:0] status_inactive_count;
   logic [31:0] status_muladd_count;
   logic [31:0] status_pivot_signature;
+  logic [CYCLE_WIDTH-1:0] status_cycles;
 
   // Units
   logic ingress_done = 1'b0;
@@ -158,6 +164,7 @@ module ctrl_tb;
     logic [7:0] inactive_count;
     logic [31:0] muladd_count;
     logic [31:0] pivot_signature;
+    logic [31:0] cycles;
   } status_t;
 
   typedef struct packed {
@@ -205,7 +212,7 @@ module ctrl_tb;
     $display("ctrl_tb: crossing delays %0d %0d %0d into the core, %0d %0d %0d %0d into the APB side", delay_start_request, delay_done_acknowledge, delay_param, delay_start_acknowledge, delay_done_request, delay_core_busy, delay_status);
   end
 
-  assign status_now = {status_result, status_rx_stored, status_rx_dropped, status_inactive_count, status_muladd_count, status_pivot_signature};
+  assign status_now = {status_result, status_rx_stored, status_rx_dropped, status_inactive_count, status_muladd_count, status_pivot_signature, 32'(status_cycles)};
   assign param_now = {cfg_drain, cfg_oversize, cfg_k, cfg_k_prime, cfg_j, cfg_s, cfg_h, cfg_w, cfg_p};
 
   always @(start_request) start_request_late <= #(delay_start_request) start_request;
@@ -252,10 +259,13 @@ module ctrl_tb;
     .status_rx_dropped(status_late.rx_dropped),
     .status_inactive_count(status_late.inactive_count),
     .status_muladd_count(status_late.muladd_count),
-    .status_pivot_signature(status_late.pivot_signature)
+    .status_pivot_signature(status_late.pivot_signature),
+    .status_cycles(status_late.cycles)
   );
 
-  rqd_ctrl u_ctrl (
+  rqd_ctrl #(
+    .CYCLE_WIDTH(CYCLE_WIDTH)
+  ) u_ctrl (
     .clk(clk),
     .reset(reset),
     .apb_reset(apb_reset_core),
@@ -280,6 +290,7 @@ module ctrl_tb;
     .status_inactive_count(status_inactive_count),
     .status_muladd_count(status_muladd_count),
     .status_pivot_signature(status_pivot_signature),
+    .status_cycles(status_cycles),
     .ingress_done(ingress_done),
     .build_done(build_done),
     .peel_done(peel_done),
@@ -314,6 +325,9 @@ module ctrl_tb;
 
   // Unit stand-ins: each phase ends after a random time, with an optional failure
   int unit_delay_max = 40;
+  int unit_delay_min = 2;
+  int output_delay_extra = 0;
+  bit dispatch_steady = 1'b0;
   phase_t fail_phase = PHASE_IDLE;
   logic [2:0] fail_result = 3'd0;
   int ingress_timer = 0;
@@ -333,7 +347,7 @@ module ctrl_tb;
     backsub_done <= 1'b0;
     output_done <= 1'b0;
     fail_valid <= 1'b0;
-    dispatch_idle <= ($urandom_range(0, 9) != 0);
+    dispatch_idle <= dispatch_steady || ($urandom_range(0, 9) != 0);
     if (reset) begin
       ingress_timer <= 0;
       build_timer <= 0;
@@ -342,8 +356,8 @@ module ctrl_tb;
     end
     else begin
       if (init_start | receive_start | drain_start) begin
-        ingress_timer <= $urandom_range(2, unit_delay_max);
-        build_timer <= $urandom_range(2, unit_delay_max);
+        ingress_timer <= $urandom_range(unit_delay_min, unit_delay_max);
+        build_timer <= $urandom_range(unit_delay_min, unit_delay_max);
       end
       else begin
         if (ingress_timer == 1) begin
@@ -360,7 +374,7 @@ module ctrl_tb;
         end
       end
       if (peel_start | hdpc_start | dense_start | backsub_start | output_start) begin
-        unit_timer <= $urandom_range(2, unit_delay_max);
+        unit_timer <= $urandom_range(unit_delay_min, unit_delay_max) + (output_start ? output_delay_extra : 0);
       end
       else begin
         if (unit_timer == 1 && !(phase == fail_phase && phase >= PHASE_PEEL)) begin
@@ -460,6 +474,56 @@ module ctrl_tb;
     if (u_apb.done && !done_last) done_rises <= done_rises + 1;
   end
 
+  // Measure each decode from the rise of start_acknowledge to the rise of done_request
+  longint clk_edges = 0;
+  longint accept_edge = 0;
+  bit window_open = 1'b0;
+  logic start_acknowledge_last = 1'b0;
+  logic done_request_last = 1'b0;
+  longint window = 0;
+  logic [31:0] cycles_posted = 32'd0;
+  int windows = 0;
+  int windows_saturated = 0;
+
+  always @(posedge clk) begin
+    clk_edges++;
+    if (reset) begin
+      window_open = 1'b0;
+    end
+    else begin
+      if (start_acknowledge && !start_acknowledge_last) begin
+        accept_edge = clk_edges;
+        window_open = 1'b1;
+      end
+      if (done_request && !done_request_last) begin
+        if (!window_open) fail("done_request rose with no request taken");
+        window = clk_edges - accept_edge;
+        cycles_posted = (window > longint'(CYCLES_LIMIT)) ? CYCLES_LIMIT : 32'(window);
+        window_open = 1'b0;
+        windows++;
+        if (window > longint'(CYCLES_LIMIT)) windows_saturated++;
+      end
+    end
+    start_acknowledge_last = start_acknowledge;
+    done_request_last = done_request;
+  end
+
+  // Model CYCLES on the APB side, cleared by presetn and loaded at each rise of DONE
+  logic [31:0] cycles_model = 32'd0;
+  int cycles_model_changes = 0;
+
+  always @(negedge presetn) begin
+    cycles_model = 32'd0;
+    cycles_model_changes++;
+  end
+
+  // Wait a step after DONE rises, so that RESULT of the same edge is read
+  always @(posedge u_apb.done) begin
+    #1;
+    cycles_model = (u_apb.result == RESULT_ABORTED) ? 32'd0 : cycles_posted;
+    cycles_model_changes++;
+  end
+
   // Watch BUSY, START_PENDING and DONE: never all low while the core runs a decode it has taken
   // from this side, once the done handshake of that decode has not begun
   always @(negedge pclk) begin
@@ -540,8 +604,47 @@ module ctrl_tb;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h100;
   localparam logic [31:0] STATUS_START_PENDING = 32'h200;
 
+  // Read CYCLES against the model, again if DONE or presetn changed it meanwhile
+  int cycles_reads = 0;
+
+  task automatic expect_cycles(input string what, output logic [31:0] value);
+    int changes;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      changes = cycles_model_changes;
+      read_register(ADDRESS_CYCLES, value, 1'b0);
+      if (changes == cycles_model_changes) begin
+        cycles_reads++;
+        if (value !== cycles_model) fail($sformatf("%s: CYCLES reads %0d, expected %0d", what, value, cycles_model));
+        return;
+      end
+    end
+    fail($sformatf("%s: CYCLES changed during every read", what));
+  endtask
+
+  // Read CYCLES whenever STATUS shows DONE
+  int cycles_done_checks = 0;
+  int cycles_saturated_checks = 0;
+  int cycles_aborted_checks = 0;
+  logic [31:0] cycles_at_done = 32'd0;
+  bit [7:0] results_checked = 8'd0;
+
   task automatic read_status(output logic [31:0] status);
+    logic [31:0] value;
+    logic [2:0] result;
     read_register(ADDRESS_STATUS, status, 1'b0);
+    if (status & STATUS_DONE) begin
+      result = status[6:4];
+      expect_cycles($sformatf("DONE with RESULT %0d", result), value);
+      cycles_at_done = value;
+      cycles_done_checks++;
+      results_checked[result] = 1'b1;
+      if (result == RESULT_ABORTED) begin
+        cycles_aborted_checks++;
+      end
+      else if (value == CYCLES_LIMIT) begin
+        cycles_saturated_checks++;
+      end
+    end
   endtask
 
   task automatic wait_done(input int limit_cycles, output logic [31:0] status);
@@ -623,6 +726,111 @@ module ctrl_tb;
     #1;
     if (irq) fail("irq high a cycle after DONE_CLEAR");
     expect_register(ADDRESS_STATUS, 32'h0, STATUS_DONE | STATUS_ORPHAN);
+    expect_cycles_held("DONE_CLEAR");
+    fail_phase = PHASE_IDLE;
+  endtask
+
+  // Expect the value read at DONE
+  task automatic expect_cycles_held(input string what);
+    logic [31:0] value;
+    expect_cycles({"after ", what}, value);
+    if (value !== cycles_at_done) fail($sformatf("CYCLES reads %0d after %s, %0d at DONE", value, what, cycles_at_done));
+  endtask
+
+  // Edges of the APB side, numbered: the cycle in which it takes a done request and the cycle
+  // in which a DONE_CLEAR write completes, each by the edge that ends it, and irq before each
+  longint pclk_count = 0;
+  longint done_event_edge = 0;
+  longint clear_edge = 0;
+  logic irq_before [16];
+
+  always @(posedge pclk) begin
+    pclk_count++;
+    if (u_apb.done_event) done_event_edge = pclk_count;
+    if (u_apb.done_clear_write) clear_edge = pclk_count;
+    irq_before[pclk_count % 16] = irq;
+  end
+
+  // irq as it stands after an edge of the last 15
+  function automatic logic irq_after(input longint edge_number);
+    if (pclk_count - edge_number < 1 || pclk_count - edge_number > 14) return 1'bx;
+    return irq_before[(edge_number + 1) % 16];
+  endfunction
+
+  // A DONE_CLEAR whose access phase ends one edge before, at, or one edge after the edge at
+  // which DONE rises (offset -1, 0 or 1). The write's setup phase begins as soon as the done
+  // request reaches the APB side's synchronizer, or offset + 1 edges later, and the edges that
+  // the APB side shows are checked against the aim. The interface states that a clear in the
+  // cycle in which DONE rises leaves DONE set; a clear before it finds DONE low and changes
+  // nothing; a clear after it clears DONE. RESULT, the registers from 0x040 and CYCLES of the
+  // new decode stand in every case, and irq follows DONE AND IRQ_ENABLE one cycle later.
+  int clear_aims = 0;
+
+  task automatic clear_at_done(input int offset, input int index);
+    logic [31:0] status;
+    logic [31:0] value;
+    longint rise_edge;
+    int rises;
+    string what;
+    what = $sformatf("DONE_CLEAR %0d cycle(s) from the rise of DONE", offset);
+    fail_phase = PHASE_DENSE;
+    fail_result = RESULT_RANK;
+    set_counters(index);
+    rises = done_rises;
+    wait (done_request_late === 1'b0);
+    write_register(ADDRESS_CTRL, 32'h0000_0101, 1'b0);
+    wait (done_request_late === 1'b1);
+    #1;
+    repeat (offset + 1) @(posedge pclk);
+    #1;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b1;
+    paddr = ADDRESS_DONE_CLEAR;
+    pwdata = 32'h1;
+    @(posedge pclk);
+    #1;
+    penable = 1'b1;
+    @(negedge pclk);
+    if (!pready || pslverr) fail($sformatf("%s: pready %0b, pslverr %0b in the access phase", what, pready, pslverr));
+    @(posedge pclk);
+    #1;
+    psel = 1'b0;
+    penable = 1'b0;
+    pclk_cycles(4);
+    #1;
+    rise_edge = done_event_edge;
+    if (done_rises != rises + 1) fail($sformatf("%s: DONE rose %0d times, expected once", what, done_rises - rises));
+    if (rise_edge == 0 || clear_edge - rise_edge != longint'(offset)) begin
+      fail($sformatf("%s: bench: the clear ended at edge %0d and DONE rose at edge %0d", what, clear_edge, rise_edge));
+    end
+    else begin
+      clear_aims++;
+    end
+    if (irq_after(rise_edge) !== 1'b0 || irq_after(rise_edge + 1) !== 1'b1 || irq_after(rise_edge + 2) !== (offset < 1)) begin
+      fail($sformatf("%s: irq %b %b %b after the rise of DONE and the two edges after it, expected 0 1 %0b", what,
+                     irq_after(rise_edge), irq_after(rise_edge + 1), irq_after(rise_edge + 2), offset < 1));
+    end
+    read_status(status);
+    if (((status & STATUS_DONE) != 0) != (offset < 1)) fail($sformatf("%s: STATUS 0x%03x, DONE expected %0b", what, status, offset < 1));
+    if (status & (STATUS_BUSY | STATUS_ORPHAN | STATUS_START_PENDING)) fail($sformatf("%s: STATUS 0x%03x", what, status));
+    if (result_field(status) != 32'(RESULT_RANK)) fail($sformatf("%s: RESULT %0d, expected RANK", what, result_field(status)));
+    if (irq !== (offset < 1)) fail($sformatf("%s: irq %b when STATUS was read", what, irq));
+    expect_register(ADDRESS_RX_STORED, 32'(rx_stored), 32'hFFFF_FFFF);
+    expect_register(ADDRESS_RX_DROPPED, 32'(rx_dropped), 32'hFFFF_FFFF);
+    expect_register(ADDRESS_INACTIVE, 32'(inactive_count), 32'hFFFF_FFFF);
+    expect_register(ADDRESS_MULADDS, muladd_count, 32'hFFFF_FFFF);
+    expect_register(ADDRESS_PIVOT_SIGNATURE, pivot_signature, 32'hFFFF_FFFF);
+    expect_cycles(what, value);
+    if (value == 32'd0 || value !== cycles_posted) fail($sformatf("%s: CYCLES reads %0d, the decode took %0d", what, value, cycles_posted));
+    if (offset < 1) begin
+      write_register(ADDRESS_DONE_CLEAR, 32'h1, 1'b0);
+      @(posedge pclk);
+      #1;
+      if (irq) fail($sformatf("%s: irq high a cycle after the second DONE_CLEAR", what));
+      expect_register(ADDRESS_STATUS, 32'h0, STATUS_DONE | STATUS_ORPHAN);
+      expect_cycles_held({what, " and a second DONE_CLEAR"});
+    end
     fail_phase = PHASE_IDLE;
   endtask
 
@@ -654,6 +862,9 @@ module ctrl_tb;
     int started;
     int orphan_cases;
     int refused_cases;
+    int unit_times [4] = '{2, 5, 12, 20};
+    int targets [3] = '{254, 255, 256};
+    longint base_window;
 
     k10 = '{k: 10, k_prime: 10, j: 254, s: 7, h: 10, w: 17, p: 10};
     k8 = '{k: 8, k_prime: 10, j: 254, s: 7, h: 10, w: 17, p: 10};
@@ -669,13 +880,15 @@ module ctrl_tb;
     $display("ctrl_tb: register map");
     expect_register(ADDRESS_ID, 32'h5251_4404, 32'hFFFF_FFFF);
     read_register(12'h02C, data, 1'b1);
-    read_register(12'h054, data, 1'b1);
+    read_register(12'h058, data, 1'b1);
     read_register(12'h800, data, 1'b1);
     write_register(12'h030, 32'h1, 1'b1);
     write_register(ADDRESS_ID, 32'h1, 1'b1);
     write_register(ADDRESS_STATUS, 32'h1, 1'b1);
     write_register(ADDRESS_RX_STORED, 32'h1, 1'b1);
     write_register(ADDRESS_PIVOT_SIGNATURE, 32'h1, 1'b1);
+    write_register(ADDRESS_CYCLES, 32'h1, 1'b1);
+    expect_register(ADDRESS_CYCLES, 32'h0, 32'hFFFF_FFFF);
     expect_register(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF);
     expect_register(ADDRESS_CTRL, 32'h0, 32'hFFFF_FFFF);
     write_register(ADDRESS_CTRL, 32'hFFFF_FF0C, 1'b0);
@@ -761,6 +974,88 @@ module ctrl_tb;
     expect_register(ADDRESS_RX_DROPPED, 32'(rx_dropped), 32'hFFFF_FFFF);
     expect_register(ADDRESS_RX_STORED, 32'(rx_stored), 32'hFFFF_FFFF);
     write_register(ADDRESS_DONE_CLEAR, 32'h1, 1'b0);
+    expect_cycles_held("DONE_CLEAR of a DRAIN");
+
+    $display("ctrl_tb: decode cycles with fixed unit times");
+    dispatch_steady = 1'b1;
+    write_parameters(k10, 1'b0);
+    foreach (unit_times[i]) begin
+      unit_delay_min = unit_times[i];
+      unit_delay_max = unit_times[i];
+      run_decode(k10, RESULT_SUCCESS, PHASE_IDLE, 3'd0, 60 + i);
+      $display("ctrl_tb: SUCCESS with unit time %0d: window %0d, CYCLES %0d", unit_times[i], window, cycles_at_done);
+    end
+    unit_delay_min = 6;
+    unit_delay_max = 6;
+    run_decode(k10, RESULT_LIST, PHASE_RECEIVE, RESULT_LIST, 64);
+    $display("ctrl_tb: LIST: window %0d, CYCLES %0d", window, cycles_at_done);
+    run_decode(k10, RESULT_INACTIVE, PHASE_PEEL, RESULT_INACTIVE, 65);
+    $display("ctrl_tb: INACTIVE: window %0d, CYCLES %0d", window, cycles_at_done);
+    run_decode(k10, RESULT_RANK, PHASE_DENSE, RESULT_RANK, 66);
+    $display("ctrl_tb: RANK: window %0d, CYCLES %0d", window, cycles_at_done);
+    bad = k10;
+    bad.w = 18;
+    write_parameters(bad, 1'b0);
+    run_decode(bad, RESULT_PARAMETER, PHASE_IDLE, 3'd0, 67);
+    $display("ctrl_tb: PARAMETER: window %0d, CYCLES %0d", window, cycles_at_done);
+    write_parameters(k10, 1'b0);
+    write_register(ADDRESS_CTRL, 32'h102, 1'b0);
+    wait_done(2000, status);
+    if (result_field(status) != RESULT_DRAINED) fail("DRAIN did not end with DRAINED");
+    write_register(ADDRESS_DONE_CLEAR, 32'h1, 1'b0);
+    expect_cycles_held("DONE_CLEAR of a DRAIN");
+    $display("ctrl_tb: DRAINED: window %0d, CYCLES %0d", window, cycles_at_done);
+
+    // Lengthen the output to set windows of 254 to 256 cycles around the limit
+    output_delay_extra = 0;
+    run_decode(k10, RESULT_SUCCESS, PHASE_IDLE, 3'd0, 68);
+    base_window = window;
+    foreach (targets[i]) begin
+      output_delay_extra = targets[i] - int'(base_window);
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        run_decode(k10, RESULT_SUCCESS, PHASE_IDLE, 3'd0, 69);
+        if (window == targets[i]) break;
+        output_delay_extra += targets[i] - int'(window);
+      end
+      if (window != targets[i]) fail($sformatf("no decode of %0d cycles could be set", targets[i]));
+      if (cycles_at_done != ((targets[i] > CYCLES_LIMIT) ? CYCLES_LIMIT : 32'(targets[i]))) fail($sformatf("window %0d gave CYCLES %0d", targets[i], cycles_at_done));
+      $display("ctrl_tb: SUCCESS with window %0d: CYCLES %0d", window, cycles_at_done);
+    end
+    output_delay_extra = 700;
+    run_decode(k10, RESULT_SUCCESS, PHASE_IDLE, 3'd0, 70);
+    if (window <= longint'(CYCLES_LIMIT) || cycles_at_done != CYCLES_LIMIT) fail($sformatf("window %0d gave CYCLES %0d, expected it saturated", window, cycles_at_done));
+    $display("ctrl_tb: SUCCESS with window %0d: CYCLES %0d", window, cycles_at_done);
+
+    // Abort a decode after a saturated one
+    write_register(ADDRESS_CTRL, 32'h101, 1'b0);
+    pclk_cycles(40);
+    rst_n = 1'b0;
+    #($urandom_range(20, 400));
+    rst_n = 1'b1;
+    wait_done(200, status);
+    if (result_field(status) != RESULT_ABORTED) fail($sformatf("core reset gave RESULT %0d", result_field(status)));
+    if (cycles_at_done != 32'd0) fail($sformatf("CYCLES reads %0d after ABORTED", cycles_at_done));
+    write_register(ADDRESS_DONE_CLEAR, 32'h1, 1'b0);
+    expect_cycles_held("DONE_CLEAR of ABORTED");
+    $display("ctrl_tb: ABORTED after a saturated decode: CYCLES %0d", cycles_at_done);
+    output_delay_extra = 0;
+    pclk_cycles(20);
+    run_decode(k10, RESULT_SUCCESS, PHASE_IDLE, 3'd0, 71);
+    $display("ctrl_tb: SUCCESS after the abort: window %0d, CYCLES %0d", window, cycles_at_done);
+
+    // Reset the APB side with a result held
+    #($urandom_range(0, 5000));
+    presetn = 1'b0;
+    #($urandom_range(20, 3000));
+    presetn = 1'b1;
+    pclk_cycles(3);
+    expect_cycles("presetn with a result held", data);
+    if (data != 32'd0) fail($sformatf("CYCLES reads %0d after presetn", data));
+    $display("ctrl_tb: presetn after a decode of CYCLES %0d: CYCLES %0d", cycles_at_done, data);
+    write_parameters(k10, 1'b0);
+    dispatch_steady = 1'b0;
+    unit_delay_min = 2;
+    unit_delay_max = 40;
 
     $display("ctrl_tb: refused accesses during a decode");
     write_parameters(k10, 1'b0);
@@ -844,6 +1139,7 @@ module ctrl_tb;
     pclk_cycles(2);
     expect_register(ADDRESS_PARAM_K, 32'd0, 32'hFFFF_FFFF);
     expect_register(ADDRESS_CTRL, 32'd0, 32'hFFFF_FFFF);
+    expect_cycles("presetn during a decode", data);
     read_status(status);
     if (!(status & STATUS_BUSY)) fail("BUSY low while an orphan decode runs");
     write_register(ADDRESS_CTRL, 32'h001, 1'b1);
@@ -870,6 +1166,7 @@ module ctrl_tb;
       pclk_cycles(20);
       if (phase != PHASE_IDLE) fail($sformatf("sweep %0d: core still in %s", offset, phase.name()));
       read_status(status);
+      expect_cycles($sformatf("sweep %0d after presetn", offset), data);
       if (done_before && (status & STATUS_DONE)) fail($sformatf("sweep %0d: a reported result was reported again", offset));
       if (!done_before && (status & (STATUS_DONE | STATUS_ORPHAN)) != (STATUS_DONE | STATUS_ORPHAN)) fail($sformatf("sweep %0d: the result was lost, STATUS 0x%03x", offset, status));
       write_register(ADDRESS_DONE_CLEAR, 32'h1, 1'b0);
@@ -946,7 +1243,20 @@ module ctrl_tb;
 
     $display("ctrl_tb: %0d of 24 requests taken before the APB reset, %0d STARTs after it refused", orphan_cases, refused_cases);
 
+    $display("ctrl_tb: DONE_CLEAR before, in and after the cycle in which DONE rises");
+    write_parameters(k10, 1'b0);
+    for (int offset = -1; offset <= 1; offset++) begin
+      clear_at_done(offset, 60 + offset);
+    end
+    if (clear_aims != 3) fail($sformatf("%0d of 3 DONE_CLEAR writes reached their cycle", clear_aims));
+
     if (core_reset_short != 0) fail("CORE_RESET was high for a single pclk cycle");
+    $display("ctrl_tb: CYCLES read at %0d DONEs (%0d saturated, %0d ABORTED) and %0d times more, %0d windows measured, %0d over %0d cycles",
+             cycles_done_checks, cycles_saturated_checks, cycles_aborted_checks, cycles_reads - cycles_done_checks, windows, windows_saturated, CYCLES_LIMIT);
+    if (cycles_saturated_checks == 0) fail("no saturated CYCLES was read");
+    for (int result = 0; result <= 6; result++) begin
+      if (!results_checked[result]) fail($sformatf("CYCLES was not read after RESULT %0d", result));
+    end
     pclk_cycles(4);
     if (errors == 0) begin
       $display("ctrl_tb: PASS (%0d decodes started)", decodes_started);
