@@ -362,6 +362,7 @@ module rq_decoder #(
   rqd_peel u_peel (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .cfg(cfg),
     .phase(phase),
     .init_start(init_start),
@@ -446,6 +447,7 @@ module rq_decoder #(
   ) u_dense (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .cfg(cfg),
     .phase(phase),
     .hdpc_start(hdpc_start),

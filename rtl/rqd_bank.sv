@@ -55,6 +55,8 @@ module rqd_bank
 
   rqd_sram_256x256 u_sram (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .enable(enable),
     .write(write),
     .address(address),

@@ -8,6 +8,7 @@ module rqd_dense
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
   input  config_t cfg,
   input  phase_t phase,
   input  logic hdpc_start,
@@ -139,6 +140,8 @@ module rqd_dense
   // Dense memories
   rqd_sram_256x256 u_dm0 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .enable(memory_enable[0]),
     .write(memory_write[0]),
     .address(memory_address[0]),
@@ -148,6 +151,8 @@ module rqd_dense
 
   rqd_sram_256x256 u_dm1 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .enable(memory_enable[1]),
     .write(memory_write[1]),
     .address(memory_address[1]),
@@ -157,6 +162,8 @@ module rqd_dense
 
   rqd_sram_256x256 u_dm2 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .enable(memory_enable[2]),
     .write(memory_write[2]),
     .address(memory_address[2]),
@@ -166,6 +173,8 @@ module rqd_dense
 
   rqd_sram_256x256 u_dm3 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .enable(memory_enable[3]),
     .write(memory_write[3]),
     .address(memory_address[3]),

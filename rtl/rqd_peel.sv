@@ -5,6 +5,7 @@ module rqd_peel
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
   input  config_t cfg,
   input  phase_t phase,
   input  logic init_start,
@@ -490,6 +491,8 @@ module rqd_peel
   // Memories
   rqd_sram_2048x39 u_cr0 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .enable(cr0_enable),
     .write(cr0_write_enable),
     .address(cr0_address),
@@ -499,6 +502,8 @@ module rqd_peel
 
   rqd_sram_2048x39 u_cr1 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .enable(cr1_enable),
     .write(cr1_write_enable),
     .address(cr1_address),
@@ -508,6 +513,8 @@ module rqd_peel
 
   rqd_sram_256x64 u_bk0 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .enable(bk_enable[0]),
     .write(bk_write_enable[0]),
     .address(bk_address[0]),
@@ -517,6 +524,8 @@ module rqd_peel
 
   rqd_sram_256x64 u_bk1 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .enable(bk_enable[1]),
     .write(bk_write_enable[1]),
     .address(bk_address[1]),
@@ -526,6 +535,8 @@ module rqd_peel
 
   rqd_sram_256x128 u_bi0 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .enable(bi_enable[0]),
     .write(bi_write_enable[0]),
     .address(bi_address[0]),
@@ -535,6 +546,8 @@ module rqd_peel
 
   rqd_sram_256x128 u_bi1 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .enable(bi_enable[1]),
     .write(bi_write_enable[1]),
     .address(bi_address[1]),
@@ -544,6 +557,8 @@ module rqd_peel
 
   rqd_sram_256x128 u_bi2 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .enable(bi_enable[2]),
     .write(bi_write_enable[2]),
     .address(bi_address[2]),
@@ -553,6 +568,8 @@ module rqd_peel
 
   rqd_sram_256x128 u_bi3 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .enable(bi_enable[3]),
     .write(bi_write_enable[3]),
     .address(bi_address[3]),

@@ -2,6 +2,8 @@
 
 module rqd_sram_256x256 (
   input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
   input  logic enable,
   input  logic write,
   input  logic [7:0] address,
@@ -9,8 +11,20 @@ module rqd_sram_256x256 (
   output logic [255:0] read_data
 );
 
-  fakeram7_256x256 u_macro (
+  logic macro_clock;
+
+  // Gate the macro's clock to the cycles that read or write
+  // The macro's view charges its clock pin on every edge whatever ce_in is. Without an edge the
+  // read data holds, as the macro's does.
+  rqd_clock_gate u_gate (
     .clk(clk),
+    .enable(enable | reset),
+    .test_enable(scan_en),
+    .gated_clk(macro_clock)
+  );
+
+  fakeram7_256x256 u_macro (
+    .clk(macro_clock),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),

@@ -76,3 +76,17 @@ module DFFHQNx1_ASAP7_75t_R (
   end
 
 endmodule
+
+// Clock gate of the kit, passing every edge
+// Only the macros take a gated clock here, and their read data is free, so the enable can't
+// change what the proof sees.
+module ICGx1_ASAP7_75t_R (
+  input CLK,
+  input ENA,
+  input SE,
+  output GCLK
+);
+
+  assign GCLK = CLK;
+
+endmodule

@@ -163,6 +163,7 @@ module rqd_peel_ctrl
   rqd_peel u_peel (
     .clk(clk),
     .reset(reset),
+    .scan_en(1'b0),
     .cfg(cfg),
     .phase(phase),
     .init_start(init_start),

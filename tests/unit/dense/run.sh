@@ -10,7 +10,8 @@ echo "building the bench in $build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique \
   -I"$repo/rtl" --top-module tb_dense -Mdir "$build/obj" -o tb_dense \
-  "$repo/rtl/rqd_pkg.sv" "$repo/tb/models/fakeram7_256x256.v" "$repo/rtl/rqd_sram_256x256.sv" \
+  "$repo/rtl/rqd_pkg.sv" "$repo/rtl/rqd_clock_gate.sv" "$repo/tb/models/asap7_cells.v" \
+  "$repo/tb/models/fakeram7_256x256.v" "$repo/rtl/rqd_sram_256x256.sv" \
   "$repo/rtl/rqd_dense_lanes.sv" "$repo/rtl/rqd_dense_fifo.sv" "$repo/rtl/rqd_dense_hdpc.sv" \
   "$repo/rtl/rqd_dense_gauss.sv" "$repo/rtl/rqd_dense_backsub.sv" "$repo/rtl/rqd_dense.sv" \
   "$repo/tests/unit/dense/tb_dense.sv" > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }

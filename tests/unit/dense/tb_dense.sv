@@ -9,6 +9,7 @@ module tb_dense;
 
   logic clk = 1'b0;
   logic reset;
+  logic scan_en = 1'b0;
   config_t cfg;
   phase_t phase;
   logic hdpc_start;

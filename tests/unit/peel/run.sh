@@ -15,12 +15,11 @@ python3 "$root/tests/unit/peel/gen_peel.py" --out "$out/cases" ${CASES:+--only $
 echo "compiling"
 tuple_files=""
 if [ "$TUPLE" = unit ]; then
-  tuple_files="+define+REAL_TUPLE $root/rtl/rqd_tuple.sv $root/rtl/rqd_modulo.sv $root/rtl/rqd_rand_table.sv
-    $root/rtl/rqd_clock_gate.sv $root/tb/models/asap7_cells.v"
+  tuple_files="+define+REAL_TUPLE $root/rtl/rqd_tuple.sv $root/rtl/rqd_modulo.sv $root/rtl/rqd_rand_table.sv"
 fi
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
   --top-module tb_peel -o tb_peel -Mdir obj $tuple_files \
-  "$root/rtl/rqd_pkg.sv" "$root/rtl/rqd_sram_2048x39.sv" "$root/rtl/rqd_sram_256x64.sv" \
+  "$root/rtl/rqd_pkg.sv" "$root/rtl/rqd_clock_gate.sv" "$root/tb/models/asap7_cells.v" "$root/rtl/rqd_sram_2048x39.sv" "$root/rtl/rqd_sram_256x64.sv" \
   "$root/rtl/rqd_sram_256x128.sv" "$root/rtl/rqd_peel_buckets.sv" "$root/rtl/rqd_peel_table.sv" \
   "$root/rtl/rqd_peel.sv" "$root/tb/models/fakeram7_2048x39.v" "$root/tb/models/fakeram_256x64.v" \
   "$root/tb/models/fakeram_256x128.v" "$root/tests/unit/peel/tb_peel.sv" > compile.log 2>&1 \

@@ -9,6 +9,7 @@ module tb_peel;
   always #1 clk = !clk;
 
   logic reset;
+  logic scan_en = 1'b0;
   config_t cfg;
   phase_t phase;
   logic init_start;
