@@ -298,8 +298,8 @@ accepted.
      - The order of repair, fill, extraction and the clock report was not written, and repair
        could buffer a loaded leaf after the clock report.
      - low
-     - The specification gives the stages in order. Repair doesn't buffer clock nets, and the
-       clock report runs on the final stage.
+     - Release 1.1's specification gives the stages in order. Repair doesn't buffer clock nets,
+       and the clock report runs on the final stage.
      - the clock report on the final stage
      - passes in runs 19 and 20
 
@@ -307,4 +307,78 @@ The second review also found statements that could not be checked as written: th
 without a derivation, the APB side's register and the crossing's constraint unnamed, the
 counter's busy window, the scan groups and chain lengths, the placement of cells that connect
 only to new cells, the ECO's goals outside the documents, and the clock trunk's rule given as
-both 0.16 and 0.08 um. The specification now states each of them.
+both 0.16 and 0.08 um. The specification of release 1.1 (commit c9848f2) states each of them.
+
+Release 1.2: power recovery re-spin
+-----------------------------------
+
+The plan of release 1.2, a re-spin from the RTL on release 1.1's outline, pins, macro placement
+and supply grid that lowers the workload power, was reviewed before the work (P1 to P5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - P1
+     - The planned levers can't reach the target. Each SRAM view charges 1.345 pJ on every rise
+       and every fall of its clock pin, whatever ``ce_in`` is, which is 3.23 mW a macro at
+       1.2 GHz and 64.6 mW for the 20, and the specification fixes 32 mW more. Gating
+       ``ce_in`` saves about 2 mW, and the cells' other levers are largely spent, with 767 clock
+       gates already in place.
+     - high
+     - One clock gate for each macro, in its wrapper on the SRAM branch, enabled by an access.
+       The target is set from the access counts at 105.2 mW, 20% below release 1.1's
+       131.48 mW.
+     - the power of each SRAM against its clocked and accessed cycles, before and after, the
+       clock report's SRAM offset at SS and FF, sign-off slack at the SRAM pins, and
+       ``power_mw`` against its goal with ``bench_cycles`` at most 70,167
+     - open
+   * - P2
+     - A gate for each unit in series with the existing leaf gates adds about 48 ps. With
+       insertion at 377.4 ps against the limit of 380 ps, balancing the gated subtrees moves
+       every register past 380 ps. Left unbalanced they give about 78 ps of skew, and the SRAM
+       clock offset grows to about 100 ps at SS.
+     - high
+     - No second level of gates. A unit's idle term joins the enables of the existing and
+       inferred gates, and a new gate is added only where a group of registers has none.
+     - the clock report at SS and FF after clock tree synthesis and on the final layout
+       (insertion, skew, SRAM offset and mean arrival against run 20), and sign-off slack in
+       both modes
+     - open
+   * - P3
+     - A unit gated while it is idle in its own phase stops the work that it does for other
+       units and its own clean-up. The peeling unit's table port serves the dense eliminator
+       and the egress, the dense eliminator forwards column-list accesses to DM while peeling
+       runs, the tuple generator's port B feeds the egress, and the peeling and dense units
+       clear their request registers only on an abort, in their idle states.
+     - high
+     - Every gate enable includes the requests on the ports that the unit serves, its abort and
+       start clean-up, and reset. A register whose enable can't include them stays ungated.
+     - bench ``+test=small``, ``+test=k405`` and ``+test=failures`` (a decode after each
+       failure), a peeling unit test that ends in INACTIVE with a tuple request pending and
+       then decodes again, and the gated cycles of each unit on the workload
+     - open
+   * - P4
+     - An equivalence proof of each changed unit against release 1.1 would answer "not equal",
+       because the checker compares the SRAM pins and the change alters ``ce_in`` and the SRAM
+       clocks. The checker also gave no answer on the peeling unit.
+     - medium
+     - The RTL of both releases is run in lockstep from reset and compared at the ports, on
+       every bench run and on extra seeds. Induction proofs show that a skipped read or a held
+       register is never used. The equivalence checker stays for the netlist against the RTL.
+     - the lockstep comparison with no difference at the ports, seen to fail once on a changed
+       enable, the induction proofs, and ``make equiv``
+     - open
+   * - P5
+     - Releases 1.0 and 1.1, built from their commits, fail the lock check of a sign-off beside
+       the new locked bench, because their bench is the one before CYCLES was folded in.
+     - medium
+     - Stated. Their sign-off record is run 20, and each is rebuilt from its own commit.
+     - the README's release table and the release notes
+     - closed, stated in both

@@ -6,20 +6,23 @@ ASAP7 that runs at 1.2 GHz. The chip carries eight of them behind its packet par
 tells you what the macro gives you, how to build and check its views, and what your top must
 provide at its pins, its clocks and its supply.
 
-This guide describes release 1.1, which adds the register CYCLES to release 1.0 as a functional
-ECO on its signed-off layout. The section "Changes in release 1.1" says what changed for your
-top. Every figure in this guide comes from the layouts of run 20, which rebuilt release 1.0 and
-then release 1.1 on it, and is listed once, in the section "Figures of run 20" at the end, which
-names the step that measured it. The SRAMs have a typical Liberty view only, so every figure that
-rests on them (SRAM timing, the insertion delay of their clock pins, the power and the static
-drop) is an estimate.
+The signed-off release is 1.1, commit c9848f2 (tag ``v1.1``). The current design is release 1.2,
+a power recovery re-spin from the RTL on release 1.1's outline, pins, macro placement and supply
+grid, whose sign-off is in progress. Nothing of release 1.2 is signed off yet, so every figure in
+this guide is release 1.1's, from run 20, one ``make signoff`` of commit c9848f2. Each is listed
+once, in the section "Release 1.1's figures (run 20)" at the end, which names the check that
+measured it. Release 1.2's figures will replace them after its release run. The SRAMs have a
+typical Liberty view only, so every figure that rests on them (SRAM timing, the insertion delay
+of their clock pins, the power and the static drop) is an estimate.
 
-Changes in release 1.1
-----------------------
+Releases
+--------
 
-Release 1.1 keeps release 1.0's outline, pins, pin order, placement and clock tree. The
-sign-off's frozen check holds it to that, against release 1.0's routed layout, and allows only
-the new registers in the clock tree and the cells that the change removes. For your top:
+Release 1.1 added the register CYCLES to release 1.0 as a functional ECO on release 1.0's
+signed-off layout. It kept release 1.0's outline, pins, pin order, placement and clock tree, and
+its sign-off's frozen check held it to that, allowing only the new registers in the clock tree
+and the cells that the change removed. Against release 1.0, release 1.1 gives your top these
+changes:
 
 * APB gains the read-only register CYCLES at 0x054 (see the interface document, section "Decode
   cycles"). A read of 0x054 completed with ``pslverr`` in release 1.0.
@@ -33,22 +36,30 @@ the new registers in the clock tree and the cells that the change removes. For y
   |cells_net| more than release 1.0's. The ECO added |cells_added| cells and removed
   |cells_removed|.
 
-Release 1.1 is commit c9848f2 (tag ``v1.1``), and release 1.0 is commit 3907250 (tag ``v1.0``).
-You build the views of release 1.0 from a checkout of its commit with ``make gds`` and ``make
-views``, as its release notes say.
+In release 1.2 CYCLES is part of the RTL, and one layout is built from it, from synthesis to
+GDS. Release 1.1's ECO stages and its sign-off configuration ``rq_decoder_eco1`` stay in commit
+c9848f2. Since release 1.2 keeps the outline, pins and supply grid, its abstract is meant to keep
+release 1.1's size, signal pins and supply pins. Its cells, clock tree and scan chains are placed
+and built anew, so its timing models, netlist and chain lengths will change.
+
+Release 1.0 is commit 3907250 (tag ``v1.0``). You build the signed-off views of release 1.1 from
+a checkout of commit c9848f2 with ``make eco1-gds`` and ``make eco1-views``, which write them to
+``build/eco1``, and those of release 1.0 from a checkout of commit 3907250 with ``make gds`` and
+``make views``, as the release notes say.
 
 Hand-off views
 --------------
 
-You build the views from the routed layout of release 1.1, in a checkout of commit c9848f2,
-with::
+You build the views from the routed layout of the current design with::
 
-    make eco1-gds
-    make eco1-views
+    make gds
+    make views
 
-``make eco1-views`` writes the views to ``build/eco1/views`` and then checks each of them against
-the routed design. Like every step of the flow it is keyed on the content of its inputs: a view is
-written again only when its script, the constraints or the layout change.
+``make gds`` writes the GDS to ``build/flow/7_final.gds``. ``make views`` writes the views to
+``build/views`` and then checks each of them against the routed design. Like every step of the
+flow it is keyed on the content of its inputs: a view is written again only when its script, the
+constraints or the layout change. Views built from the current design are release 1.2's and are
+not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +68,8 @@ written again only when its script, the constraints or the layout change.
      - File
      - Content
    * - GDS
-     - ``build/eco1/flow/eco1_final.gds``
-     - the layout, from ``make eco1-gds``
+     - ``build/flow/7_final.gds``
+     - the layout, from ``make gds``
    * - abstract
      - ``rq_decoder.lef``
      - outline, signal pins, supply pins on the feed straps, obstructions on M1 to M9
@@ -91,10 +102,10 @@ and FF. They also make the clocks propagated. Read them with the netlist, one co
 parasitics and the kit's Liberty and LEF files, and OpenSTA gives the slack of the table below.
 Your timer must accept ``-reference_pin`` on ``set_input_delay`` and ``set_output_delay``.
 
-This read is close to sign-off's but not exact. Sign-off's worst setup slack at SS is
-|signoff_setup|, on the path from ``m_axis_tready`` to the enable of the egress data clock gate
-(``u_egress.u_data_gate.u_cell/ENA``). The hand-off read gives |handoff_tready| on that path,
-which is also its worst at SS. The gap of |tready_gap| comes from the register that the port
+This read is close to sign-off's but not exact. In release 1.1, sign-off's worst setup slack at
+SS is |signoff_setup|, on the path from ``m_axis_tready`` to the enable of the egress data clock
+gate (``u_egress.u_data_gate.u_cell/ENA``). The hand-off read gives |handoff_tready| on that
+path, which is also its worst at SS. The gap of |tready_gap| comes from the register that the port
 budgets of ``clk`` count from. The session that writes the hand-off constraints picks
 ``u_dispatch.queue_term[0][2][24]$_DFFE_PP_``, which the hand-off read reaches at
 |reference_handoff| at SS. Sign-off picks ``u_dense.u_backsub.fetch_row[1][3]$_DFF_P_``, which
@@ -125,8 +136,7 @@ corners loaded the fast model gets the slow clock-to-output and hides hold misse
 The session reads the ``func`` constraints without their ``set_driving_cell`` lines, because the
 model writer would count the clock port's driving cell into every arc.
 
-``make eco1-views`` runs these checks on every view of release 1.1, as ``make views`` does on release
-1.0's, and fails if any of them fails:
+``make views`` runs these checks on every view and fails if any of them fails:
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +177,7 @@ at its west end. Every port is registered next to its pin. The budget is the par
 period that the constraints leave outside the macro, counted from the mean clock arrival at the
 macro's registers, with a minimum of 0 for hold. In mode ``shift`` every port has 5 ns. The table
 is written from the routed DEF and the hand-off constraints by ``make pin-table``, and
-``make eco1-views`` checks that it still matches.
+``make views`` checks that it still matches.
 
 .. include:: pins.rst
 
@@ -186,9 +196,9 @@ there. ``pclk`` is the 200 MHz APB clock, asynchronous to ``clk``, with a small 
 
 Balance your clock tree against the macro's insertion delay, so that the macro's registers see
 the clock edge together with the registers that talk to them. The port budgets count from the
-mean arrival, which is |clk_mean_ss| after the ``clk`` pin at SS and |clk_mean_ff| at FF. The
-timing models give the insertion delay of each clock pin as a shortest and a longest clock-tree
-path, against the slew at the pin:
+mean arrival, which in release 1.1 is |clk_mean_ss| after the ``clk`` pin at SS and |clk_mean_ff|
+at FF. The timing models give the insertion delay of each clock pin as a shortest and a longest
+clock-tree path, against the slew at the pin:
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +248,7 @@ value.
 
    * - Chains
      - Clock
-     - Registers a chain
+     - Registers a chain, release 1.1
      - Ports
    * - 0 to 14
      - ``clk``
@@ -265,10 +275,11 @@ out of delay arcs. Time the macro with your usual cell and net derates (5% early
 apply to these arcs as to any cell, and with no check derate, since setup and hold already hold
 the macro's own.
 
-``make eco1-views`` holds a few port arcs of each model against the routed design's own timing in a
-new OpenROAD session with the hand-off netlist and parasitics at the same corner, with no
-driving cell and zero external delay. The input checks are compared at the derates and the
-clock-to-output without them. The worst differences, model minus routed design, were:
+``make views`` holds a few port arcs of each model against the routed design's own timing in a new
+OpenROAD session with the hand-off netlist and parasitics at the same corner, with no driving
+cell and zero external delay. The input checks are compared at the derates and the
+clock-to-output without them. The worst differences of release 1.1, model minus routed design,
+were:
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +322,7 @@ Hold at the ports
 
 Flat timing of a block inside a top reads hold 4 to 6 ps worse than the block alone does. Inside
 the macro the worst hold slack is |hold_inside_ff| at FF and |hold_inside_ss| at SS, which covers
-that loss, and ``make eco1-views`` fails if it drops below 6 ps. At the ports the macro has no such
+that loss, and ``make views`` fails if it drops below 6 ps. At the ports the macro has no such
 margin to give: its models state the hold that each input needs and the earliest
 clock-to-output of each output, against your clock. Meet hold on every path into the macro's
 inputs and out of its outputs with at least 6 ps of slack against the models, on top of the 8 ps
@@ -329,7 +340,7 @@ Power
 -----
 
 The macro has one supply pair, VDD and VSS, at 0.7 V. Signals use M1 to M7, and the grid has
-straps on M8 and M9. The macro draws about |power| with the workload of the sign-off
+straps on M8 and M9. In release 1.1 the macro draws about |power| with the workload of the sign-off
 configuration, of which the twenty SRAMs take most. Each 256x256 SRAM is counted at 2 mW and each
 other SRAM at 1 mW on top of its view's pin power.
 
@@ -348,10 +359,10 @@ supply, 5.0 mV, is left to your grid on each rail if the chip holds 2% in all.
 Known limits
 ------------
 
-* The hand-off read of mode ``func`` at SS is |tready_gap| more optimistic than sign-off on the
-  path from ``m_axis_tready`` to the egress data clock gate, because the hand-off constraints
-  count the port budgets of ``clk`` from another register than sign-off does, as "Hand-off
-  views" says.
+* In release 1.1, the hand-off read of mode ``func`` at SS is |tready_gap| more optimistic than
+  sign-off on the path from ``m_axis_tready`` to the egress data clock gate, because the hand-off
+  constraints count the port budgets of ``clk`` from another register than sign-off does, as
+  "Hand-off views" says.
 * The SRAMs have a typical Liberty view only. SRAM timing is derated by 10% instead, and every
   figure that rests on the SRAMs is an estimate.
 * The clock-to-output and insertion arcs of the models carry no derate, because the model writer
@@ -366,12 +377,15 @@ Known limits
 * The hand-off constraints need ``-reference_pin``. A timer without it must place each port
   delay at the mean arrival given in the comment for the corner it times.
 
-Figures of run 20
------------------
+Release 1.1's figures (run 20)
+------------------------------
 
-The layouts of run 20 and their views were built by one ``make signoff`` of commit c9848f2 on a
-fresh clone, and the whole sign-off of both releases ended SIGNOFF PASS (record of run 20). The
-figures below are release 1.1's. Update this section with each new layout.
+The figures below are release 1.1's. Its layout and views were built by run 20, one ``make
+signoff`` of commit c9848f2 on a fresh clone, which rebuilt release 1.0 and then release 1.1's
+ECO on it, and the whole sign-off of both releases ended SIGNOFF PASS (record of run 20). In that
+commit ``make eco1-views`` wrote and checked release 1.1's views, as ``make views`` does in the
+current design, and ``make eco1-clock-report`` ran its clock report. Release 1.2's figures will
+replace these after its release run.
 
 .. |cells| replace:: 90,391
 .. |cells_net| replace:: 552
@@ -439,7 +453,7 @@ figures below are release 1.1's. Update this section with each new layout.
      - Measured by
    * - cells of the hand-off netlist, the 20 SRAMs included, taps and fill aside
      - |cells|
-     - ``make eco1-views``, netlist check against the routed database
+     - view check, netlist against the routed database
    * - cells added and removed by the ECO against release 1.0's routed layout
      - |cells_added|, |cells_removed|
      - the sign-off's frozen check of release 1.1
@@ -448,11 +462,11 @@ figures below are release 1.1's. Update this section with each new layout.
      - the flow's report of release 1.1's repair stage, on extracted wires
    * - slack of the hand-off constraints
      - see "Hand-off views"
-     - ``make eco1-views``, new timer sessions
+     - view check, new timer sessions
    * - setup slack from ``m_axis_tready`` to the egress data gate at SS, sign-off and hand-off
      - |signoff_setup|, |handoff_tready|
      - the sign-off's slack check of release 1.1 in run 20, and one OpenSTA session on the
-       ``func`` views of run 20, read as ``make eco1-views`` reads them, with
+       ``func`` views of run 20, read as the view check reads them, with
        ``report_checks -from`` the port
    * - clock arrival at the register that the budgets of ``clk`` count from, at SS, hand-off and
        sign-off
@@ -460,13 +474,13 @@ figures below are release 1.1's. Update this section with each new layout.
      - the same OpenSTA session, and the sign-off's setup report of mode ``func`` at SS in run 20
    * - hold slack inside the macro, SS and FF
      - |hold_inside_ss|, |hold_inside_ff|
-     - ``make eco1-views``, model sessions
+     - view check, model sessions
    * - mean clock arrival, ``clk`` at SS and FF
      - |clk_mean_ss|, |clk_mean_ff|
-     - ``make eco1-views``, hand-off constraints
+     - view check, hand-off constraints
    * - mean clock arrival, ``pclk`` at SS and FF
      - |pclk_mean_ss|, |pclk_mean_ff|
-     - ``make eco1-views``, hand-off constraints
+     - view check, hand-off constraints
    * - clock-tree paths of ``clk``, SS and FF
      - |clk_tree_ss| and |clk_tree_ff|
      - timing models at a 20 ps slew
@@ -475,10 +489,10 @@ figures below are release 1.1's. Update this section with each new layout.
      - timing models at a 20 ps slew
    * - ``clk`` insertion and skew among registers, SS and FF
      - |clk_insertion_ss| and |clk_skew_ss| at SS, |clk_insertion_ff| and |clk_skew_ff| at FF
-     - ``make eco1-clock-report`` in run 20, on the flow's extraction
+     - clock report in run 20, on the flow's extraction
    * - port arcs against the routed design
      - see "Timing at the ports"
-     - ``make eco1-views``, port arc sessions
+     - view check, port arc sessions
    * - workload power
      - |power|
      - the sign-off's power check of release 1.1 in run 20

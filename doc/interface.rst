@@ -218,7 +218,7 @@ refuses, completes with ``pslverr`` high and changes nothing.
      - CYCLES
      - RO
      - 0
-     - core clock cycles of the decode, from release 1.1
+     - core clock cycles of the decode
 
 Bits not named read as 0, and a read of DONE_CLEAR returns 0. CTRL reads back IRQ_ENABLE only.
 RESULT and the registers from 0x040 are loaded when a decode's result arrives on the APB side
@@ -294,8 +294,9 @@ PIVOT_SIGNATURE equals the model's for SUCCESS. The signature covers the peeling
 the dense pivots in inactive-index order. After INACTIVE the register INACTIVE reads 129. After
 any other result these registers hold no specified value.
 
-CYCLES gives the length of the decode in ``clk`` cycles. Release 1.0 has no CYCLES, and a read of
-0x054 there completes with ``pslverr``. See the next section.
+CYCLES gives the length of the decode in ``clk`` cycles, as the next section describes. Release
+1.1 added it as an ECO, whose stages are in commit c9848f2. Release 1.0 has no CYCLES, and a read
+of 0x054 there completes with ``pslverr``.
 
 When DONE rises, ``irq`` follows if IRQ_ENABLE is set. Write 1 to DONE_CLEAR to clear DONE and
 ``irq``. A new START is taken only while BUSY, START_PENDING and DONE are all low.

@@ -1,3 +1,20 @@
+Release 1.2
+===========
+
+Release 1.2 is a power recovery re-spin of the ``rq_decoder`` macro from the RTL, on release
+1.1's outline, pins, macro placement and supply grid. It is in progress and not yet signed off.
+The register CYCLES is part of its RTL and testbench, exactly as release 1.1's patch wrote them,
+and ``make signoff`` builds one layout from the RTL, from synthesis to GDS, and runs the whole
+sign-off and the project's checks on it. The testbench, the SRAM and cell models and the test
+vectors are locked in the state that release 1.1's patch gave them. Run 21, the baseline, builds
+the folded RTL with release 1.1's flow settings and signs it off whole. Release 1.2's figures
+will be given here after its release run.
+
+Releases 1.1 and 1.0 below are rebuilt from their own commits, and their sign-off record is run
+20. Their bench is the one before CYCLES was folded into the RTL, so a sign-off of either beside
+the locked bench fails its lock check by construction. Without the locked files beside the
+checkout it runs as in run 20.
+
 Release 1.1
 ===========
 
@@ -6,7 +23,7 @@ decode, which firmware uses to set its fallback time-out and to measure the engi
 peak on silicon (interface document, section "Decode cycles"). It is made as a functional ECO on
 release 1.0's signed-off layout, as a late change reaches a frozen block: the outline, pins, pin
 order, placement and clock tree of release 1.0 stay, checked by the sign-off's frozen check, and
-release 1.0 still rebuilds, unchanged, from the same checkout.
+release 1.0 still rebuilds, unchanged, from the same checkout of commit c9848f2.
 
 Verdict
 -------
@@ -18,12 +35,16 @@ releases and signed both off, with the lock and the record judged::
     SIGNOFF PASS rq_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rq_decoder_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Every project step of the run passed (record ``runs/20_release_signoff.rst``). Commits after
-c9848f2 change the README, ``doc/``, ``runs/`` and the tools notes, and add the induction proof
-of ``make build-invariant`` (``tests/formal``), which changes no source of either release.
+Every project step of the run passed (record of run 20). Until CYCLES was folded into the RTL
+for release 1.2 (commit d32f7ce), the commits after c9848f2 changed only the README, ``doc/``,
+``runs/`` and the tools notes, and added the induction proof of ``make build-invariant``
+(``tests/formal``), which changes no source of either release.
 
 What changed
 ------------
+
+The ECO's files and make targets below are those of commit c9848f2. Release 1.2 has removed them
+from the build and keeps CYCLES in the RTL itself.
 
 * ``eco/cycles.patch`` holds the RTL and bench change. Make applies it to a copy under
   ``build/eco1/src``, so ``rtl/``, ``tb/``, the constraints and the flow's stage scripts stay
@@ -31,8 +52,8 @@ What changed
 * ``make eco1`` synthesizes the patched copy with release 1.0's script, copies the changed
   registers' cones into release 1.0's routed database, places the new cells among the locked
   start cells, clocks them from leaves of the tree, stitches them into the scan chains, routes
-  incrementally and repairs timing with release 1.0's cells kept as they are (specification,
-  section "Release 1.1: decode cycle register").
+  incrementally and repairs timing with release 1.0's cells kept as they are (specification of
+  commit c9848f2, section "Release 1.1: decode cycle register").
 * ``signoff/rq_decoder_eco1.toml`` is release 1.1's sign-off configuration, with the same locked
   limits, a frozen table against release 1.0's routed layout and goals for the ECO.
 * The hand-off views are built from the ECO's layout by ``make eco1-views`` into
@@ -92,10 +113,11 @@ From a checkout of commit c9848f2 (tag ``v1.1``), run::
 
     make signoff THREADS=8 SIGNOFF_JOBS=4
 
-``make signoff`` rebuilds release 1.0 and then release 1.1's ECO from the RTL, writes both sets
-of views, runs the whole sign-off of each, one after the other, and the project's own checks on
-both layouts. ``make eco1-gds`` and ``make eco1-views`` build release 1.1's layout and views
-alone, on release 1.0's layout, which they build first. Release 1.1's views are:
+In that checkout ``make signoff`` rebuilds release 1.0 and then release 1.1's ECO from the RTL,
+writes both sets of views, runs the whole sign-off of each, one after the other, and the
+project's own checks on both layouts. ``make eco1-gds`` and ``make eco1-views`` build release
+1.1's layout and views alone, on release 1.0's layout, which they build first. Release 1.1's
+views are:
 
 .. list-table::
    :header-rows: 1
@@ -155,8 +177,8 @@ fresh clone of commit 0b30a2d, RTL ab209d5) ended::
 All 13 project steps of that run passed as well, the clock report among them (insertion 377.6 ps
 at SS and 265.6 ps at FF, at most 380 ps). The tag ``v1.0`` sits on the commit that records the
 run, which differs from 0b30a2d only in documentation (the README, ``doc/``, ``runs/``, the tools
-notes and the layout picture). The record of run 17 gives the figures, and the README's table
-takes them from it.
+notes and the layout picture). The record of run 17 gives the figures. Run 20 signed release 1.0
+off once more, rebuilt from commit c9848f2 beside release 1.1, and is its sign-off record.
 
 Building the views
 ------------------

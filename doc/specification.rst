@@ -704,16 +704,13 @@ on cells and nets and 10% on the SRAMs, whose only Liberty view is typical. A re
 path therefore has about 770 ps, and a bank read has 240 ps of SRAM delay before its read
 register.
 
-Release 1.1: decode cycle register
-----------------------------------
+Decode cycle register
+---------------------
 
-Release 1.1 adds the read-only register CYCLES, whose value the interface document specifies.
-Firmware reads it to set the time-out of its software fallback and to measure the engines' share
-of peak on silicon. The change is made as a functional ECO on the routed database of release
-1.0, so release 1.0 still rebuilds from the same checkout, unchanged.
-
-Function
-~~~~~~~~
+The read-only register CYCLES gives the number of ``clk`` cycles of each decode, and the interface
+document specifies its value. Firmware reads it to set the time-out of its software fallback and
+to measure the engines' share of peak on silicon. Release 1.1 added it as a functional ECO on
+release 1.0's routed database, and the ECO's stages are in commit c9848f2.
 
 The control counts the decode in ``cycle_count``, which is loaded with 1 in the cycle that takes
 the start request and counts up while the core is busy, stopping at all ones. Its low half counts
@@ -726,10 +723,10 @@ result, and it is held from the done request to its acknowledge. It therefore cr
 qualified data under the constraints and crossing entries that already cover
 ``u_ctrl.status_*``: a maximum delay of one ``pclk`` period into the APB side, no hold check, and
 the crossing entry of qualified data. The APB side's ``u_apb.cycles`` loads CYCLES from it with
-RESULT, and clears it with the other result registers on an abort. The count's width is the parameter ``CYCLE_WIDTH`` of
-``rqd_ctrl``, 32 in the design and 8 in the control unit's bench, which checks the exact window
-and the stop. The change adds 98 registers: 32 for the count and its 2 flags, 32 for its status
-copy and 32 on the APB side.
+RESULT, and clears it with the other result registers on an abort. The count's width is the
+parameter ``CYCLE_WIDTH`` of ``rqd_ctrl``, 32 in the design and 8 in the control unit's bench,
+which checks the exact window and the stop. CYCLES takes 98 registers: 32 for the count and its 2
+flags, 32 for its status copy and 32 on the APB side.
 
 The bench prints 100 x MULADDS / (CYCLES x NUM_ENGINES) on the workload as
 ``decode_share_pct``, which is lower than ``peak_share_pct``. The bench's figure counts from
@@ -738,90 +735,3 @@ parameter check, the building of the LDPC and HDPC rows and the whole reception,
 stream's rate bounds, and the wait for the last write-back after the last output beat. On the
 workload the reception alone takes at least two cycles for each of the 959 received
 sub-symbols.
-
-How the ECO is made
-~~~~~~~~~~~~~~~~~~~
-
-The RTL change is a patch that make applies to a copy of the RTL, the testbench and the unit
-benches. The ECO then runs as stages under make on release 1.0's signed-off database:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Work
-   * - synthesis
-     - the patched copy, with the script and settings of release 1.0
-   * - cones
-     - the patch: the changed registers' cones, against release 1.0's synthesized netlist and
-       layout
-   * - patch
-     - the cone copy, placement, clock leaves, scan, incremental routing and fill, on release
-       1.0's layout and its extraction
-   * - repair
-     - timing repair on the patch's extraction, legalization, incremental routing and fill
-   * - final timing and checks
-     - extraction and timing at SS and FF, the clock report at SS and FF, and the checks of
-       release 1.0 on the ECO's layout
-
-Synthesis maps the whole design anew, so cones far from the change differ in structure while
-their function stays, and only the registers whose next state the change alters are patched:
-the new registers, and the APB read data and error registers, which decode the new address. For
-each of them the cone of the new netlist is copied into the routed database down to signals that
-the layout already has. A signal is taken from the layout where its structure, read through
-buffers and inverter pairs and without drive strength and threshold voltage, equals that of a
-signal of the new netlist. The structure is read from the netlist of release 1.0's layout, not
-from its synthesized netlist, because repair changed cells that kept their names: it moved the
-input of one kept inverter behind a new inverter, so that the cell now gives the opposite value.
-The old cones' cells that then drive nothing are removed. The equivalence proof of the ECO's netlist against the patched RTL shows that the
-patch is whole.
-
-The new cells are first placed at the mean of the cells that they connect to, where a cell that
-connects only to new cells waits for them, and then drawn six times to the mean of all their
-neighbours, so that a cone draws together. They are legalized with the fill taken out and every
-start cell locked. New registers take the scan twins of their flops at once, as release 1.0's
-scan swap did. Synthesis infers no clock gate for the new registers, and a clock gate that a
-later change brings would have its test enable taken from ``scan_en`` in the same step as the
-flops.
-
-Each new register is clocked from a leaf of its clock: a net of the tree that drives register
-clock pins and nothing else, and is reached from the clock's port through buffers alone, so that
-no clock gate stands between and a load added to it delays no buffer below. A register takes
-the nearest leaf whose driver lies within 60 um of it, that has fewer than four new registers,
-whose latest arrival at SS with 2.5 ps for each new register on it stays 10 ps under the 380 ps
-limit, and whose earliest arrival lies more than 10 ps above the latest register's arrival less
-60 ps. The arrivals are those of sign-off's extraction of release 1.0's layout, without derates,
-as the clock report takes them. The 2.5 ps is the delay that a register's pin and a few um of
-wire add at a leaf driver, and the margins cover the wire to the new register and the rerouting
-of each leaf that takes one, which the prediction leaves out. The stage prints the predicted
-insertion and skew of ``clk`` and stops if they break the limits. The clock report on the ECO's
-own extraction judges them at SS and FF after repair. ``pclk`` has no limits of its own: its new
-registers take the nearest leaves with room.
-
-The new flops of each clock are spread over that clock's chains so that the chain lengths stay
-within one of each other. The ``clk`` flops are sorted from west to east and handed out in that
-order to chains 0 to 14, which run in stripes from west to east, and the 32 ``pclk`` flops all
-go into chain 15, the only chain of their clock. Each group goes into its chain after the
-chain's flop nearest to it, in nearest-neighbour order, and takes its scan enable from the
-nearest leaf of the ``scan_en`` tree. Where the chain has to come far to reach the group, the
-links at both ends run through buffers, one beside the net's driver and one more every 60 um, so
-that no functional net carries a long scan wire. Release 1.0's chains hold 1,125 or 1,126
-``clk`` flops and 338 ``pclk`` flops, so release 1.1's hold 1,129 or 1,130 and 370. The stage
-writes the chain report that the scan shift simulation reads.
-
-Every net whose pins changed loses its wires and is routed again, incrementally. The layout is
-filled and extracted as sign-off extracts it. Timing is then repaired with every start cell kept
-as it is: repair sizes the ECO's own cells and inserts buffers, on any net, including nets
-between cells of release 1.0, and never sizes, moves or removes a cell of release 1.0. Clock
-nets are left to the tree, which repair doesn't buffer. Legalization around the repair again
-moves only new cells, and the changed nets are routed again.
-
-Frozen items and goals
-~~~~~~~~~~~~~~~~~~~~~~
-
-The sign-off configuration of release 1.1 keeps, against release 1.0's routed layout, the ports,
-pins, pin order, outline, placement and clock tree. The frozen check counts no fill, since the fill
-is physical only and is taken out and put back around every legalization. Two groups are
-excepted, each for its reason: the new registers, which are new sinks of the clock tree, and the
-cells that the cone copy removes, which drove only the old cones of the APB read data and error.
-New cells may be added anywhere.
