@@ -31,7 +31,7 @@ PREREQUISITE_COMMANDS = $(SIGNOFF) $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR_
   verilator python3 patch sha256sum
 
 .PHONY: prerequisites ci signoff model-tests unit-tests build-invariant signoff-ci signoff-early signoff-whole rebuild check-reports xcheck vt-share \
-  feed-points
+  feed-points lockstep
 
 # Run make targets one after another, so that memory stays low, and time and count them.
 # A step that fails doesn't stop the ones after it. The loop runs under make -n too, where each
@@ -120,6 +120,20 @@ check-reports:
 # No unknown control output after reset, in four states
 xcheck:
 	scripts/xcheck --parameter NUM_ENGINES=$(NUM_ENGINES) --work $(CHECKS_DIR)/xcheck -- $(SIMULATE)
+
+# Release 1.1's RTL, taken from commit LOCKSTEP_BASE, beside the current RTL on the bench, with
+# every output port compared from reset: each bench run of design.json, then the seeded runs again
+# with each extra seed. LOCKSTEP_PATCH applies a patch to a copy of the current RTL first.
+LOCKSTEP_BASE ?= d32f7ce
+LOCKSTEP_SEEDS ?= 2 3 4
+LOCKSTEP_SEEDED_RUNS ?= small k405 stalls failures resets_midtraffic
+LOCKSTEP_PATCH ?=
+# The bench's +seed reaches only the draws of its main thread. SIMULATE_SEED, the simulator's own
+# seed option, also gives each extra seed to the draws of its always blocks.
+LOCKSTEP_OPTIONS = $(if $(LOCKSTEP_PATCH),--patch $(LOCKSTEP_PATCH)) $(if $(SIMULATE_SEED),--seed-option='$(SIMULATE_SEED)')
+lockstep:
+	python3 scripts/lockstep.py --base='$(LOCKSTEP_BASE)' --seeds $(LOCKSTEP_SEEDS) --seeded-runs $(LOCKSTEP_SEEDED_RUNS) \
+	  $(strip $(LOCKSTEP_OPTIONS)) --work $(CHECKS_DIR)/lockstep -- $(SIMULATE)
 
 # SLVT share of the cells of the last stage
 vt-share:

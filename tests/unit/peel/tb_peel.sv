@@ -74,6 +74,8 @@ module tb_peel;
   // Case data
   string case_file;
   int stall;
+  int hold;
+  int operation_hold;
   int k;
   int kp;
   int j_value;
@@ -145,6 +147,13 @@ module tb_peel;
     dense_count = 0;
     dense_last_seen = 0;
     fail_seen = 1'b0;
+    held_requests = 0;
+    last_request_held = 1'b0;
+    abort_flagged = 1'b0;
+    fail_request_pending = 1'b0;
+    fail_outstanding = 0;
+    fail_request_held = 1'b0;
+    fail_operation_pending = 1'b0;
     fd = $fopen(case_file, "r");
     if (fd == 0) $fatal(1, "cannot open %s", case_file);
     while ($fscanf(fd, "%s", word) == 1) begin
@@ -220,9 +229,62 @@ module tb_peel;
     return ($urandom % 100) < percent;
   endfunction
 
+  // Tuple port A at the failure and the unit's ports after an abort
+  int outstanding = 0;
+  int request_wait = 0;
+  int held_requests = 0;
+  logic last_request_held = 1'b0;
+  logic abort_done = 1'b0;
+  logic abort_flagged = 1'b0;
+  logic fail_request_pending;
+  int fail_outstanding;
+  logic fail_request_held;
+  logic fail_operation_pending;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      outstanding <= 0;
+      request_wait = 0;
+      abort_done <= 1'b0;
+    end
+    else begin
+      outstanding <= outstanding + int'(a_req_valid && a_req_ready) - int'(a_rsp_valid && a_rsp_ready && a_rsp_last);
+
+      // Note whether each request of the peel phase waited on a_req_ready
+      if (a_req_valid && !a_req_ready) begin
+        request_wait++;
+      end
+      else if (a_req_valid) begin
+        if (phase == PHASE_PEEL) begin
+          last_request_held = request_wait > 0;
+          held_requests += int'(request_wait > 0);
+        end
+        request_wait = 0;
+      end
+
+      // Record the tuple and operation ports in the cycle of the failure pulse
+      if (fail_valid) begin
+        fail_request_pending = a_req_valid;
+        fail_outstanding = outstanding;
+        fail_request_held = last_request_held;
+        fail_operation_pending = op_valid;
+      end
+
+      // Check that an abort leaves no request behind, once a decode
+      if (abort_done && !abort_flagged && (a_req_valid || op_valid || dense_row_valid)) begin
+        error($sformatf("requests after the abort: tuple %0d, operation %0d, dense row %0d", a_req_valid, op_valid,
+                        dense_row_valid));
+        abort_flagged = 1'b1;
+      end
+      abort_done <= phase == PHASE_IDLE || phase == PHASE_DRAIN || phase == PHASE_FINISH;
+    end
+  end
+
 `ifdef REAL_TUPLE
-  // Tuple generator unit on port A, port B idle
+  // Tuple generator unit on port A, port B idle or busy
+  logic b_req_valid = 1'b0;
   logic b_req_ready;
+  logic b_rsp_ready = 1'b1;
   logic b_rsp_valid;
   logic b_rsp_last;
   logic [9:0] b_rsp_tag;
@@ -249,13 +311,13 @@ module tb_peel;
     .a_rsp_ldpc_rows(a_rsp_ldpc_rows),
     .a_rsp_hdpc_a(a_rsp_hdpc_a),
     .a_rsp_hdpc_b(a_rsp_hdpc_b),
-    .b_req_valid(1'b0),
+    .b_req_valid(b_req_valid),
     .b_req_ready(b_req_ready),
-    .b_req_kind(2'd0),
+    .b_req_kind(2'd1),
     .b_req_value(23'd0),
     .b_req_tag(10'd0),
     .b_rsp_valid(b_rsp_valid),
-    .b_rsp_ready(1'b1),
+    .b_rsp_ready(b_rsp_ready),
     .b_rsp_last(b_rsp_last),
     .b_rsp_tag(b_rsp_tag),
     .b_rsp_column(b_rsp_column),
@@ -263,6 +325,24 @@ module tb_peel;
     .b_rsp_hdpc_a(b_rsp_hdpc_a),
     .b_rsp_hdpc_b(b_rsp_hdpc_b)
   );
+
+  // Hold port A's requests in the peel phase with LT rows on port B whose responses wait. The
+  // generator then has no room for a port A request until port B's responses drain, which they
+  // do once a request has waited hold cycles and for as long as port A has responses to come.
+  int b_wait = 0;
+
+  always @(posedge clk) begin
+    if (reset || hold == 0 || phase != PHASE_PEEL) begin
+      b_req_valid <= b_req_valid && !b_req_ready;
+      b_rsp_ready <= 1'b1;
+      b_wait = 0;
+    end
+    else begin
+      b_req_valid <= 1'b1;
+      b_wait = a_req_valid && !a_req_ready ? b_wait + 1 : 0;
+      b_rsp_ready <= outstanding > 0 || b_wait >= hold;
+    end
+  end
 `else
   // Tuple generator, port A: one request at a time, random latency and gaps
   int tuple_state;
@@ -272,6 +352,7 @@ module tb_peel;
   int tuple_length;
   int tuple_position;
   int tuple_delay;
+  int hold_wait = 0;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -302,6 +383,11 @@ module tb_peel;
               tuple_length = ldpc_length[int'(a_req_value)];
             end
             tuple_state = 1;
+            hold_wait = 0;
+          end
+          else if (hold > 0 && phase == PHASE_PEEL) begin
+            hold_wait = a_req_valid ? hold_wait + 1 : 0;
+            a_req_ready <= a_req_valid && hold_wait >= hold;
           end
           else begin
             a_req_ready <= chance(60);
@@ -373,8 +459,22 @@ module tb_peel;
   logic fail_seen = 1'b0;
   int fail_seen_code;
 
+  logic op_ready_draw = 1'b0;
+  int op_wait = 0;
+
+  assign op_ready = op_ready_draw && phase == PHASE_PEEL;
+
+  // Hold each operation for operation_hold cycles once the inactive count has reached the limit,
+  // so that operations are still waiting when the next inactivation fails
   always @(posedge clk) begin
-    op_ready <= chance(100 - stall);
+    if (operation_hold > 0 && int'(inactive_count) >= MAX_INACTIVE) begin
+      op_wait = op_valid && !op_ready ? op_wait + 1 : 0;
+      op_ready_draw <= op_wait >= operation_hold;
+    end
+    else begin
+      op_wait = 0;
+      op_ready_draw <= chance(100 - stall);
+    end
     dense_row_ready <= chance(100 - stall);
     if (op_valid && op_ready) begin
       if (op_count >= expect_dst.size()) begin
@@ -481,6 +581,7 @@ module tb_peel;
 
   longint peel_begin;
   longint peel_end;
+  int held_failures = 0;
 
   // One decode of the loaded case, from the control's CHECK phase to the table reads
   task automatic run_decode();
@@ -546,6 +647,9 @@ module tb_peel;
       peel_start = 1'b0;
       wait_for("peel_done", peel_done, 4000000);
       peel_end = cycle;
+
+      // Abort in the cycle after the failure pulse, as the control does
+      if (fail_seen && hold > 0) phase = PHASE_FINISH;
       $display("peel: %0d cycles, %0d operations, %0d dense rows", peel_end - peel_begin, op_count, dense_count);
       if (expect_dst.size() > 0) begin
         $display("peel: %0.2f cycles per operation", real'(peel_end - peel_begin) / real'(expect_dst.size()));
@@ -564,7 +668,25 @@ module tb_peel;
     if (expect_result != 4 && longint'(pivot_signature) != expect_signature) begin
       error($sformatf("signature %08x, expected %08x", pivot_signature, expect_signature));
     end
-    if (op_count != expect_dst.size()) error($sformatf("%0d operations, expected %0d", op_count, expect_dst.size()));
+    if (fail_operation_pending && operation_hold > 0) begin
+      // The abort drops the operation in the output register and the one in the spare
+      if (op_count < expect_dst.size() - 2 || op_count >= expect_dst.size()) begin
+        error($sformatf("%0d operations, expected %0d less the one or two pending at the failure", op_count,
+                        expect_dst.size()));
+      end
+    end
+    else if (op_count != expect_dst.size()) begin
+      error($sformatf("%0d operations, expected %0d", op_count, expect_dst.size()));
+    end
+    if (expect_result == RESULT_INACTIVE && hold > 0) begin
+      held_failures++;
+      $display("failure: tuple request pending %0d, %0d responses outstanding, %0d requests held, last one held %0d",
+               fail_request_pending, fail_outstanding, held_requests, fail_request_held);
+      $display("failure: operation pending %0d, %0d of %0d operations taken", fail_operation_pending, op_count,
+               expect_dst.size());
+      if (!fail_request_held) error("the last tuple request ahead of the failure was not held");
+      if (operation_hold > 0 && !fail_operation_pending) error("no operation was pending at the failure");
+    end
     if (expect_result == 0 && dense_last_seen == 0) error("no last dense row");
 
     // Tables after peeling
@@ -588,6 +710,8 @@ module tb_peel;
     int first;
     if (!$value$plusargs("case=%s", names)) $fatal(1, "+case=<file>[,<file>...] missing");
     if (!$value$plusargs("stall=%d", stall)) stall = 25;
+    if (!$value$plusargs("hold=%d", hold)) hold = 0;
+    if (!$value$plusargs("operation_hold=%d", operation_hold)) operation_hold = 0;
     first = 0;
     for (int i = 0; i <= names.len(); i++) begin
       if (i == names.len() || names[i] == ",") begin
@@ -629,6 +753,7 @@ module tb_peel;
       load_case();
       run_decode();
     end
+    if (hold > 0 && held_failures == 0) error("no INACTIVE case among the cases, so no failure with requests held");
 
     if (errors == 0) $display("PASS %s", names);
     else $display("FAIL %s: %0d errors", names, errors);
