@@ -29,3 +29,6 @@ $(SYNTH_DIR)/units.txt: $(KEY_DIR)/synth.key | $(NETLIST)
 # Gate-level simulation, without the cells' timing
 SIMULATOR_TOOL = poppy
 SIMULATE = $(SIMULATOR_TOOL) sim -nospecify --threads $(THREADS)
+
+# The simulator's own seed option, which reaches the draws of a bench's always blocks
+SIMULATE_SEED = --seed
