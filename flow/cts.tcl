@@ -77,16 +77,50 @@ foreach place $places {
 }
 set root_net $net
 
-# Leave the SRAM clock pins off the register tree until it is built
+# Find the clock gates of the SRAMs, each of which drives one macro's clock pin
+set sram_gates {}
+foreach pin $sinks {
+  set output [[$pin getInst] findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lappend sram_gates [[$pin getInst] getName]
+      [$output getNet] setSigType CLOCK
+    }
+  }
+}
+
+# Move each SRAM clock gate beside its macro's clock pin, and size it for the pin
+# Placement leaves a gate among the logic of its enable, up to 150 um from the pin, and the
+# gate's output wire then takes about 300 ps at SS, which the branch's tree would balance.
+# The wrapper's gate, of the least drive, gives the pin's 25 fF a slew of 380 ps at SS.
+set gate_master [$db findMaster $::env(SRAM_CLOCK_GATE)]
+foreach name $sram_gates {
+  set gate [$block findInst $name]
+  $gate swapMaster $gate_master
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set pin_box [$load getBBox]
+    }
+  }
+  $gate setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+}
+
+# Leave the SRAM clock gates off the register tree until it is built
 set sram_pins {}
 foreach pin $sinks {
-  if {[[[$pin getInst] getMaster] isBlock]} {
+  if {[[[$pin getInst] getMaster] isBlock] || [[$pin getInst] getName] in $sram_gates} {
     lappend sram_pins $pin
   } else {
     $pin connect $root_net
   }
 }
-puts "trunk of $k buffers, [expr {[llength $sinks] - [llength $sram_pins]}] sinks on [$root_net getName], [llength $sram_pins] SRAM clock pins apart"
+puts "trunk of $k buffers, [expr {[llength $sinks] - [llength $sram_pins]}] sinks on [$root_net getName], [llength $sram_pins] SRAM clock gates and pins apart"
+if {[llength $sram_pins] != 20} {
+  error "found [llength $sram_pins] SRAM clock gates and pins on clk, not 20"
+}
 
 # Give the trunk the wide rule, and keep its buffers
 # M6 and M7 take only the widths of their LEF width table (0.032, 0.16, 0.288 um), so the rule
@@ -102,12 +136,30 @@ foreach net [lrange $trunk_nets 0 end-1] {
   set_dont_touch [get_nets [$net getName]]
 }
 
+# Size the clock gates of the wide register groups for the trees below them
+# The tree is balanced to its latest branch, which runs through the gate of a bank's write or
+# read word: the gate of least drive takes about 50 ps into the root buffer of its 256
+# registers, and that branch set the insertion delay of the whole tree.
+set wide_master [$db findMaster $::env(CLOCK_GATE_WIDE)]
+set sized 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx*_ASAP7_75t_* [[$inst getMaster] getName]] || [$inst getName] in $sram_gates} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] > $::env(CLOCK_GATE_WIDE_SINKS)} {
+    $inst swapMaster $wide_master
+    incr sized
+  }
+}
+puts "sized $sized clock gates of more than $::env(CLOCK_GATE_WIDE_SINKS) registers to $::env(CLOCK_GATE_WIDE)"
+
 # Build the register trees from the root and from pclk
 unset_dont_use [concat $::env(CLOCK_BUFFERS) $::env(CLOCK_ROOT_BUFFER)]
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) -apply_ndr none \
   {*}$::env(CTS_OWN_ARGS)
 
-# Hang the SRAM clock pins on a branch of their own
+# Hang the SRAM clock gates on a branch of their own
 # The branch's head takes a trunk net ahead of the root at its far end, beside the trunk buffer
 # that the net feeds, and so skips that buffer. The tap and the delay buffers after the head
 # set the offset by which the SRAMs are clocked early at the fast corner.
@@ -142,7 +194,7 @@ foreach net [$block getNets] {
   }
   set to_sram 0
   foreach pin [$net getITerms] {
-    if {[[[$pin getInst] getMaster] isBlock]} {
+    if {[[[$pin getInst] getMaster] isBlock] || [[$pin getInst] getName] in $sram_gates} {
       set to_sram 1
     }
   }

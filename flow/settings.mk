@@ -103,11 +103,16 @@ export CLOCK_MAX_SKEW ?= 40
 export SRAM_CLOCK_SKEW ?= 25
 export SRAM_CLOCK_TAP ?= 1
 export SRAM_CLOCK_DELAYS ?= 0
+export SRAM_CLOCK_GATE ?= ICGx8DC_ASAP7_75t_L
+export CLOCK_GATE_WIDE ?= ICGx4_ASAP7_75t_L
+export CLOCK_GATE_WIDE_SINKS ?= 64
 
 # Timing repair
 export SETUP_MARGIN ?= 0
 export HOLD_MARGIN ?= 10
-export ECO_SETUP_MARGIN ?= 0
+# The routed repair leaves 5 ps of setup, because the SRAM clock gates' enables, which meet the
+# gates' setup at the SRAM branch's early arrival, are otherwise repaired to within 0.4 ps.
+export ECO_SETUP_MARGIN ?= 5
 export ECO_HOLD_MARGIN ?= 0
 
 # Routing
