@@ -103,6 +103,9 @@ export CLOCK_MAX_SKEW ?= 40
 export SRAM_CLOCK_SKEW ?= 25
 export SRAM_CLOCK_TAP ?= 1
 export SRAM_CLOCK_DELAYS ?= 0
+# Each SRAM's clock gate drives the macro's 25 fF clock pin in about 32 ps at SS, where ICGx5
+# takes 49 ps, so that the SRAMs keep their offset at FF. Its enable setup is 35 ps longer,
+# which the routed repair's setup margin covers.
 export SRAM_CLOCK_GATE ?= ICGx8DC_ASAP7_75t_L
 export CLOCK_GATE_WIDE ?= ICGx4_ASAP7_75t_L
 export CLOCK_GATE_WIDE_SINKS ?= 64
