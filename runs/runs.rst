@@ -326,6 +326,18 @@ engine and engine to bank give the worst setup slack of those register groups.
      - 13,860
      - +340.0
      - +239.4
+   * - 21
+     - d32f7ce (1.1 folded)
+     - 2
+     - one clean ``make signoff`` of 31263ea with ``--record``, SIGNOFF PASS
+     - +19.7
+     - 0.0
+     - +8.9
+     - 0, 0
+     - 0
+     - 13,911
+     - +302.0
+     - +258.6
 
 The SRAMs add 47,312 um2 in every run. Rows marked 1.1 are release 1.1's ECO on the layout of
 release 1.0 in the same run, whose figures are those of the ECO's repair stage. Up to run 10 the routed figures are those of the router's
@@ -441,10 +453,17 @@ sign-off's ir check where it ran, and the flow's estimate otherwise.
      - 29.5, 22.2
      - 53.8, 29.5
      - 1.28%, 1.25%
+   * - 21
+     - 55.9%
+     - 2.0%
+     - 375.3, 269.3
+     - 29.9, 26.5
+     - 52.8, 34.2
+     - 1.28%, 1.25%
 
 Records: ``01_first_placement.rst``, ``02_engine_count.rst``, ``03_first_route.rst``,
 ``04_clock_trunk.rst``, ``05_routed_two_engines.rst``, ``06_first_signoff.rst``,
 ``07_second_signoff.rst``, ``09_power_mesh.rst``, ``10_timing_correlation.rst``,
 ``11_rail_end_stacks.rst``, ``14_clean_signoff.rst``, ``15_release_signoff.rst``, ``16_clock_trunk_trials.rst``,
 ``17_release_signoff.rst``, ``18_eco_trials.rst``, ``19_release_signoff.rst``,
-``20_release_signoff.rst``.
+``20_release_signoff.rst``, ``21_baseline_signoff.rst``.
