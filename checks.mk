@@ -24,7 +24,7 @@ SIGNOFF_STAGES = CHECK_STAGE=7_1_eco REPORT_STAGE=7_1_eco EQUIV_STAGE=7_1_eco \
 
 CI_STEPS = model-tests signoff-ci route signoff-early check-floorplan check-reports xcheck vt-share equiv
 SIGNOFF_STEPS = rebuild views signoff-whole check-floorplan check-reports xcheck vt-share equiv scan-shift clock-report \
-  feed-points model-tests unit-tests
+  feed-points model-tests unit-tests lockstep activity power-breakdown
 
 # Commands that the build and the checks call, beside the tools of tools/
 PREREQUISITE_COMMANDS = $(SIGNOFF) $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR_TOOL) $(EQUIV_TOOL) openroad klayout \

@@ -572,6 +572,59 @@ inputs make up the rest.
      - 53.7 ps
      - 29.5 ps
 
+Power
+-----
+
+Sign-off measures power on the bench's workload run, at 1.2 GHz and the typical corner, with the
+SRAMs' typical-only views, so every power figure is an estimate. Each SRAM view charges 1.345 pJ
+on every rise and every fall of the macro's clock pin, whether or not ``ce_in`` is high, 3.23 mW
+a macro at 1.2 GHz. The specification adds a fixed 2 mW for each 256x256 macro and 1 mW for each
+other one, 32 mW in all. Release 1.1's function, re-spun from the RTL (flow run 21), draws
+131.80 mW, which ``make power-breakdown`` groups as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Run 21
+     - Share
+   * - SRAM SB, 8 symbol banks
+     - 43.1 mW
+     - 32.7%
+   * - SRAM DM, 4 dense memories
+     - 21.4 mW
+     - 16.2%
+   * - SRAM BI, 4 binary inactive memories
+     - 17.1 mW
+     - 12.9%
+   * - registers (clock and data pins)
+     - 12.0 mW
+     - 9.1%
+   * - units' logic and register outputs
+     - 9.4 mW
+     - 7.1%
+   * - clock tree buffers and clock gates
+     - 9.2 mW
+     - 7.0%
+   * - SRAM CR, 2 column lists
+     - 8.5 mW
+     - 6.5%
+   * - SRAM BK, 2 bucket memories
+     - 8.5 mW
+     - 6.4%
+   * - leakage
+     - 2.7 mW
+     - 2.0%
+
+The workload accesses a column list in 30% of its cycles, a bucket memory in 17%, a symbol bank
+in 21%, a dense memory in 14% and a binary inactive memory in 7% (``make activity``). Each SRAM
+wrapper therefore gates its macro's clock with its own clock gate, enabled in the cycles that
+read or write and forced on in reset, with the test enable from ``scan_en``. Without an edge the
+macro's read data holds. The design reads a macro's data only in the cycle after a read, so the
+gate changes nothing at the ports, which the lockstep check against commit d32f7ce shows on
+every bench run. The 20 gates sit on the SRAM branch of the clock tree, beside their macros'
+clock pins, and no register gains a second gate level.
+
 Power grid
 ----------
 
