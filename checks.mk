@@ -24,13 +24,15 @@ SIGNOFF_STAGES = CHECK_STAGE=7_1_eco REPORT_STAGE=7_1_eco EQUIV_STAGE=7_1_eco \
 
 CI_STEPS = model-tests signoff-ci route signoff-early check-floorplan check-reports xcheck vt-share equiv
 SIGNOFF_STEPS = rebuild views signoff-whole check-floorplan check-reports xcheck vt-share equiv scan-shift clock-report \
-  feed-points model-tests unit-tests lockstep activity power-breakdown
+  feed-points model-tests unit-tests lockstep build-invariant sram-read-proofs activity power-breakdown
 
 # Commands that the build and the checks call, beside the tools of tools/
 PREREQUISITE_COMMANDS = $(SIGNOFF) $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR_TOOL) $(EQUIV_TOOL) openroad klayout \
   verilator python3 patch sha256sum
+# The induction proofs of make signoff also need the open proof tools
+PROOF_COMMANDS = sby yosys yices-smt2
 
-.PHONY: prerequisites ci signoff model-tests unit-tests build-invariant signoff-ci signoff-early signoff-whole rebuild check-reports xcheck vt-share \
+.PHONY: prerequisites ci signoff model-tests unit-tests build-invariant sram-read-proofs signoff-ci signoff-early signoff-whole rebuild check-reports xcheck vt-share \
   feed-points lockstep
 
 # Run make targets one after another, so that memory stays low, and time and count them.
@@ -66,6 +68,7 @@ ci: prerequisites
 # Rebuild every stage from the RTL to GDS and the hand-off views, then run the whole sign-off and
 # every own check and test on the layout
 signoff: prerequisites
+	python3 scripts/check_prerequisites.py --commands $(PROOF_COMMANDS) --requirements model/requirements.txt
 	$(call run_steps,signoff,$(SIGNOFF_STEPS),$(SIGNOFF_STAGES))
 
 # Model tests
@@ -76,6 +79,31 @@ model-tests:
 build-invariant:
 	@mkdir -p $(BUILD_DIR)/formal
 	cd tests/formal && sby -f -d $(abspath $(BUILD_DIR))/formal/build_invariant build_invariant.sby
+
+# SRAM read data used only in the cycle after a read of its macro, by induction on copies of the
+# RTL and tests/formal. Only a pass (exit 0) of every proof passes, and an unknown or a time-out
+# counts as undecided. SRAM_READ_PATCH=FILE runs the proofs on the RTL with that patch applied.
+SRAM_READ_PROOFS = bank lemmas core
+SRAM_READ_DIR = $(BUILD_DIR)/formal/sram_read
+SRAM_READ_PATCH ?=
+sram-read-proofs:
+	@rm -rf $(SRAM_READ_DIR)
+	@mkdir -p $(SRAM_READ_DIR)/tests
+	@cp -r rtl $(SRAM_READ_DIR)/rtl
+	@cp -r tests/formal $(SRAM_READ_DIR)/tests/formal
+	$(if $(SRAM_READ_PATCH),patch -d $(SRAM_READ_DIR) -p1 -F0 -N --no-backup-if-mismatch -s -i $(abspath $(SRAM_READ_PATCH)))
+	@failed=""; for proof in $(SRAM_READ_PROOFS); do \
+	  echo "sram-read-proofs: $$proof running"; \
+	  start=$$(date +%s); \
+	  (cd $(SRAM_READ_DIR)/tests/formal && sby -f -d ../../$$proof sram_read.sby $$proof) > $(SRAM_READ_DIR)/$$proof.log 2>&1; \
+	  status=$$?; \
+	  grep -E 'summary: +failed assertion|DONE' $(SRAM_READ_DIR)/$$proof.log | sed 's/^/  /'; \
+	  case $$status in 0) result=PASS;; 4|8) result=UNDECIDED;; *) result=FAIL;; esac; \
+	  [ $$status -eq 0 ] || failed="$$failed $$proof"; \
+	  echo "sram-read-proofs: $$proof $$result (sby exit $$status) in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sram-read-proofs: FAIL$$failed, logs in $(SRAM_READ_DIR)"; exit 1; fi; \
+	echo "sram-read-proofs: all $(words $(SRAM_READ_PROOFS)) proofs pass"
 
 # Unit benches of the RTL, each run by its own script
 UNIT_BENCHES = $(sort $(wildcard tests/unit/*/run*.sh))

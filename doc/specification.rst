@@ -620,9 +620,9 @@ The workload accesses a column list in 30% of its cycles, a bucket memory in 17%
 in 21%, a dense memory in 14% and a binary inactive memory in 7% (``make activity``). Each SRAM
 wrapper therefore gates its macro's clock with its own clock gate, enabled in the cycles that
 read or write and forced on in reset, with the test enable from ``scan_en``. Without an edge the
-macro's read data holds. The design reads a macro's data only in the cycle after a read, so the
-gate changes nothing at the ports, which the lockstep check against commit d32f7ce shows on
-every bench run. The 20 gates sit on the SRAM branch of the clock tree, beside their macros'
+macro's read data holds. The design uses a macro's read data only in the cycle after a read
+(``make sram-read-proofs`` proves it by induction for every SRAM), so the gate changes nothing at
+the ports, which the lockstep check against commit d32f7ce shows on every bench run. The 20 gates sit on the SRAM branch of the clock tree, beside their macros'
 clock pins, and no register gains a second gate level.
 
 Power grid
