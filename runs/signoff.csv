@@ -9,11 +9,11 @@ rq_decoder,core_area_um2,106690
 rq_decoder,die_area_um2,109548
 rq_decoder,excepted_endpoints,892
 rq_decoder,exceptions,28
-rq_decoder,hold_slack_ns,0.008871
+rq_decoder,hold_slack_ns,0.009275
 rq_decoder,max_delays_ns,15.833
 rq_decoder,period_ns,0.833
-rq_decoder,power_mw,131.803
-rq_decoder,setup_slack_ns,0.019682
-rq_decoder,synth_cells,75208
-rq_decoder,timed_endpoints,78974
-rq_decoder,wire_length_um,1.46128e+06
+rq_decoder,power_mw,76.7862
+rq_decoder,setup_slack_ns,0.009349
+rq_decoder,synth_cells,75402
+rq_decoder,timed_endpoints,79014
+rq_decoder,wire_length_um,1.4491e+06
