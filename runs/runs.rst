@@ -338,6 +338,18 @@ engine and engine to bank give the worst setup slack of those register groups.
      - 13,911
      - +302.0
      - +258.6
+   * - 22
+     - 93ce6c9 (SRAM clock gates)
+     - 2
+     - ECO stage in main's build, sign-off's bench, size, slack, power and routing checks
+     - +9.3
+     - 0.0
+     - +9.3
+     - 0, 0
+     - 0
+     - 13,834
+     - +355.7
+     - +242.1
 
 The SRAMs add 47,312 um2 in every run. Rows marked 1.1 are release 1.1's ECO on the layout of
 release 1.0 in the same run, whose figures are those of the ECO's repair stage. Up to run 10 the routed figures are those of the router's
@@ -460,10 +472,17 @@ sign-off's ir check where it ran, and the flow's estimate otherwise.
      - 29.9, 26.5
      - 52.8, 34.2
      - 1.28%, 1.25%
+   * - 22
+     - 55.9%
+     - 2.1%
+     - 377.4, 273.2
+     - 40.5, 36.6
+     - 43.0, 29.1
+     - not run
 
 Records: ``01_first_placement.rst``, ``02_engine_count.rst``, ``03_first_route.rst``,
 ``04_clock_trunk.rst``, ``05_routed_two_engines.rst``, ``06_first_signoff.rst``,
 ``07_second_signoff.rst``, ``09_power_mesh.rst``, ``10_timing_correlation.rst``,
 ``11_rail_end_stacks.rst``, ``14_clean_signoff.rst``, ``15_release_signoff.rst``, ``16_clock_trunk_trials.rst``,
 ``17_release_signoff.rst``, ``18_eco_trials.rst``, ``19_release_signoff.rst``,
-``20_release_signoff.rst``, ``21_baseline_signoff.rst``.
+``20_release_signoff.rst``, ``21_baseline_signoff.rst``, ``22_sram_clock_gates.rst``.
