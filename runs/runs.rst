@@ -350,6 +350,18 @@ engine and engine to bank give the worst setup slack of those register groups.
      - 13,834
      - +355.7
      - +242.1
+   * - 23
+     - 93ce6c9 (release 1.2)
+     - 2
+     - one clean ``make signoff`` of ac3b6e9, SIGNOFF PASS
+     - +9.3
+     - 0.0
+     - +9.3
+     - 0, 0
+     - 0
+     - 13,834
+     - +355.7
+     - +242.1
 
 The SRAMs add 47,312 um2 in every run. Rows marked 1.1 are release 1.1's ECO on the layout of
 release 1.0 in the same run, whose figures are those of the ECO's repair stage. Up to run 10 the routed figures are those of the router's
@@ -479,10 +491,17 @@ sign-off's ir check where it ran, and the flow's estimate otherwise.
      - 40.5, 36.6
      - 43.0, 29.1
      - not run
+   * - 23
+     - 55.9%
+     - 2.1%
+     - 377.4, 273.2
+     - 40.5, 36.6
+     - 43.0, 29.1
+     - 1.06%, 0.97%
 
 Records: ``01_first_placement.rst``, ``02_engine_count.rst``, ``03_first_route.rst``,
 ``04_clock_trunk.rst``, ``05_routed_two_engines.rst``, ``06_first_signoff.rst``,
 ``07_second_signoff.rst``, ``09_power_mesh.rst``, ``10_timing_correlation.rst``,
 ``11_rail_end_stacks.rst``, ``14_clean_signoff.rst``, ``15_release_signoff.rst``, ``16_clock_trunk_trials.rst``,
 ``17_release_signoff.rst``, ``18_eco_trials.rst``, ``19_release_signoff.rst``,
-``20_release_signoff.rst``, ``21_baseline_signoff.rst``, ``22_sram_clock_gates.rst``.
+``20_release_signoff.rst``, ``21_baseline_signoff.rst``, ``22_sram_clock_gates.rst``, ``23_release_signoff.rst``.
