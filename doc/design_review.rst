@@ -338,7 +338,9 @@ and supply grid that lowers the workload power, was reviewed before the work (P1
      - the power of each SRAM against its clocked and accessed cycles, before and after, the
        clock report's SRAM offset at SS and FF, sign-off slack at the SRAM pins, and
        ``power_mw`` against its goal with ``bench_cycles`` at most 70,167
-     - open
+     - closed: records of runs 21 and 22 (each SRAM's power against its clocked and accessed
+       cycles), run 23 (76.79 mW against 105.2 mW, 70,167 cycles, SRAM offset 43.0 and
+       29.1 ps, the gates' enables met in sign-off's slack check)
    * - P2
      - A gate for each unit in series with the existing leaf gates adds about 48 ps. With
        insertion at 377.4 ps against the limit of 380 ps, balancing the gated subtrees moves
@@ -350,7 +352,10 @@ and supply grid that lowers the workload power, was reviewed before the work (P1
      - the clock report at SS and FF after clock tree synthesis and on the final layout
        (insertion, skew, SRAM offset and mean arrival against run 20), and sign-off slack in
        both modes
-     - open
+     - closed: no unit gate was added, and the SRAM gates are the only gate on their paths.
+       Record of run 22 (clock report after the tree and on the final layout) and run 23
+       (377.4 and 273.2 ps, skew 40.5 and 36.6 ps, mean 354.0 and 253.6 ps, slack met in both
+       modes)
    * - P3
      - A unit gated while it is idle in its own phase stops the work that it does for other
        units and its own clean-up. The peeling unit's table port serves the dense eliminator
@@ -363,7 +368,12 @@ and supply grid that lowers the workload power, was reviewed before the work (P1
      - bench ``+test=small``, ``+test=k405`` and ``+test=failures`` (a decode after each
        failure), a peeling unit test that ends in INACTIVE with a tuple request pending and
        then decodes again, and the gated cycles of each unit on the workload
-     - open
+     - closed: the SRAM gates' enables are the macros' own enables, which every request on a
+       port that a unit serves raises. Bench runs ``small``, ``k405`` and ``failures`` and the
+       peeling unit's INACTIVE run (``tests/unit/peel``; no tuple request can be pending at
+       INACTIVE, so it holds the last one and an operation, see the testbench notes) pass in
+       run 23. ``make activity`` counts each unit's work cycles and each SRAM's gated cycles
+       (record of run 21)
    * - P4
      - An equivalence proof of each changed unit against release 1.1 would answer "not equal",
        because the checker compares the SRAM pins and the change alters ``ce_in`` and the SRAM
@@ -374,7 +384,10 @@ and supply grid that lowers the workload power, was reviewed before the work (P1
        register is never used. The equivalence checker stays for the netlist against the RTL.
      - the lockstep comparison with no difference at the ports, seen to fail once on a changed
        enable, the induction proofs, and ``make equiv``
-     - open
+     - closed: ``make lockstep`` (27 runs, no difference; fails on
+       ``tests/cases/mutants/lockstep_enable.patch``), ``make sram-read-proofs`` (three proofs,
+       all decided; fails on ``tests/cases/mutants/sram_read_late.patch``) and ``make equiv``, all
+       in run 23
    * - P5
      - Releases 1.0 and 1.1, built from their commits, fail the lock check of a sign-off beside
        the new locked bench, because their bench is the one before CYCLES was folded in.

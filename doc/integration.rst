@@ -6,46 +6,40 @@ ASAP7 that runs at 1.2 GHz. The chip carries eight of them behind its packet par
 tells you what the macro gives you, how to build and check its views, and what your top must
 provide at its pins, its clocks and its supply.
 
-The signed-off release is 1.1, commit c9848f2 (tag ``v1.1``). The current design is release 1.2,
-a power recovery re-spin from the RTL on release 1.1's outline, pins, macro placement and supply
-grid, whose sign-off is in progress. Nothing of release 1.2 is signed off yet, so every figure in
-this guide is release 1.1's, from run 20, one ``make signoff`` of commit c9848f2. Each is listed
-once, in the section "Release 1.1's figures (run 20)" at the end, which names the check that
-measured it. Release 1.2's figures will replace them after its release run. The SRAMs have a
-typical Liberty view only, so every figure that rests on them (SRAM timing, the insertion delay
-of their clock pins, the power and the static drop) is an estimate.
+The current release is 1.2, commit ac3b6e9 (tag ``v1.2``), a power recovery re-spin from the RTL on release 1.1's
+outline, pins, macro placement and supply grid. Its release run is run 23, one ``make signoff`` of
+commit ac3b6e9 on a fresh clone, whose sign-off ended SIGNOFF PASS (record of run 23). Every figure
+in this guide is release 1.2's, from run 23, unless the text names release 1.1. Each is listed once,
+in the section "Release 1.2's figures (run 23)" at the end, which names the check that measured it.
+The SRAMs have a typical Liberty view only, so every figure that rests on them (SRAM timing, the
+insertion delay of their clock pins, the power and the static drop) is an estimate.
 
 Releases
 --------
 
-Release 1.1 added the register CYCLES to release 1.0 as a functional ECO on release 1.0's
-signed-off layout. It kept release 1.0's outline, pins, pin order, placement and clock tree, and
-its sign-off's frozen check held it to that, allowing only the new registers in the clock tree
-and the cells that the change removed. Against release 1.0, release 1.1 gives your top these
-changes:
+Release 1.2 keeps release 1.1's outline, pins, pin shapes and abstract, and the abstract is the same
+file as release 1.0's and 1.1's, byte for byte. Inside the macro, each SRAM's clock is now gated by
+a clock gate of its own, open only in the cycles that read or write that SRAM. The workload power
+falls to |power| from release 1.1's 131.48 mW, so your grid carries less current, about
+|grid_current| in each rail against 187.8 mA. The clock tree was built anew around the SRAM gates,
+so the clock arrivals of "Clocks" have changed. The mean arrival of ``clk`` moves from 354.7 ps to
+|clk_mean_ss| at SS and from 248.7 ps to |clk_mean_ff| at FF, and the skew among its registers grows
+from 29.5 and 22.2 ps to |clk_skew_ss| and |clk_skew_ff|. The timing models, netlist and parasitics
+are new, and the scan chains keep release 1.1's lengths.
 
-* APB gains the read-only register CYCLES at 0x054 (see the interface document, section "Decode
-  cycles"). A read of 0x054 completed with ``pslverr`` in release 1.0.
-* The abstract is the same file as release 1.0's, byte for byte: the same size, pins, supply
-  pins and obstructions.
-* The ports are the same, so the timing models have the same pins and arcs. Their figures moved
-  by at most a few ps, as the tables below give.
-* Scan chains 0 to 14 are four or five registers longer, and chain 15 is 32 registers longer (see
-  "Scan").
-* The hand-off netlist holds |cells| cells, the 20 SRAMs included and taps and fill aside,
-  |cells_net| more than release 1.0's. The ECO added |cells_added| cells and removed
-  |cells_removed|.
+Release 1.1 added the register CYCLES at 0x054 to release 1.0 as a functional ECO on release
+1.0's signed-off layout (see the interface document, section "Decode cycles"). A read of 0x054
+completed with ``pslverr`` in release 1.0. The ECO added 714 cells and removed 162, and release
+1.1's hand-off netlist held 90,391 cells. In release 1.2 CYCLES is part of the RTL, and one
+layout is built from it, from synthesis to GDS. Release 1.1's ECO stages and its sign-off
+configuration ``rq_decoder_eco1`` stay in commit c9848f2.
 
-In release 1.2 CYCLES is part of the RTL, and one layout is built from it, from synthesis to
-GDS. Release 1.1's ECO stages and its sign-off configuration ``rq_decoder_eco1`` stay in commit
-c9848f2. Since release 1.2 keeps the outline, pins and supply grid, its abstract is meant to keep
-release 1.1's size, signal pins and supply pins. Its cells, clock tree and scan chains are placed
-and built anew, so its timing models, netlist and chain lengths will change.
-
-Release 1.0 is commit 3907250 (tag ``v1.0``). You build the signed-off views of release 1.1 from
-a checkout of commit c9848f2 with ``make eco1-gds`` and ``make eco1-views``, which write them to
-``build/eco1``, and those of release 1.0 from a checkout of commit 3907250 with ``make gds`` and
-``make views``, as the release notes say.
+Release 1.0 is commit 3907250 (tag ``v1.0``) and release 1.1 is commit c9848f2 (tag ``v1.1``).
+You build the views of release 1.2 from a checkout of commit ac3b6e9 with ``make gds`` and
+``make views``. You build the signed-off views of release 1.1 from a checkout of commit c9848f2
+with ``make eco1-gds`` and ``make eco1-views``, which write them to ``build/eco1``, and those of
+release 1.0 from a checkout of commit 3907250 with ``make gds`` and ``make views``, as the release
+notes say.
 
 Hand-off views
 --------------
@@ -58,8 +52,7 @@ You build the views from the routed layout of the current design with::
 ``make gds`` writes the GDS to ``build/flow/7_final.gds``. ``make views`` writes the views to
 ``build/views`` and then checks each of them against the routed design. Like every step of the
 flow it is keyed on the content of its inputs: a view is written again only when its script, the
-constraints or the layout change. Views built from the current design are release 1.2's and are
-not signed off.
+constraints or the layout change. Views built from commit ac3b6e9 are release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -102,15 +95,18 @@ and FF. They also make the clocks propagated. Read them with the netlist, one co
 parasitics and the kit's Liberty and LEF files, and OpenSTA gives the slack of the table below.
 Your timer must accept ``-reference_pin`` on ``set_input_delay`` and ``set_output_delay``.
 
-This read is close to sign-off's but not exact. In release 1.1, sign-off's worst setup slack at
-SS is |signoff_setup|, on the path from ``m_axis_tready`` to the enable of the egress data clock
-gate (``u_egress.u_data_gate.u_cell/ENA``). The hand-off read gives |handoff_tready| on that
-path, which is also its worst at SS. The gap of |tready_gap| comes from the register that the port
-budgets of ``clk`` count from. The session that writes the hand-off constraints picks
-``u_dispatch.queue_term[0][2][24]$_DFFE_PP_``, which the hand-off read reaches at
-|reference_handoff| at SS. Sign-off picks ``u_dense.u_backsub.fetch_row[1][3]$_DFF_P_``, which
-it reaches at |reference_signoff|. The rest of the path times the same in both.
-Allow for the gap at ``m_axis_tready``.
+This read is close to sign-off's but not exact. Sign-off's worst setup slack at SS is
+|signoff_setup|, inside the macro, from ``u_dense.u_gauss.factor_d[1]`` to the enable of an SRAM
+clock gate (``u_dense.u_dm1.u_gate.u_cell/ENA``), and the hand-off read's worst at SS is
+|read_setup_ss|. The two can differ on paths from the inputs of ``clk``, because they count the
+port budgets from different registers. The session that writes the hand-off constraints picks
+``u_egress.g_result[0].result_q[126]$_DFF_P_``. Sign-off picks ``u_peel.dm_word[69]$_DFFE_PP_``,
+which it reaches at |reference_signoff| at SS, and gives |signoff_tready| on the path from
+``m_axis_tready`` to the enable of the egress data clock gate (``u_egress.u_data_gate.u_cell/ENA``).
+The hand-off read of that path was not measured for release 1.2. In release 1.1 it gave
+|handoff_tready| against sign-off's +20.57 ps, a gap of |tready_gap|, because the hand-off read
+reached its register at |reference_handoff| and sign-off reached its register at 384.3 ps. Allow
+for a gap of that size at ``m_axis_tready``.
 
 .. list-table::
    :header-rows: 1
@@ -127,9 +123,9 @@ Allow for the gap at ``m_axis_tready``.
 
 The constraints of mode ``shift`` add one line that ``constraints/shift.sdc`` does not have. They
 hold the test enable (SE) of every clock gate at 0, because OpenSTA passes no clock edge through
-a clock gate whose SE is held at 1, and would leave every register behind the 767 gates untimed.
-At 0 the clock passes as it does in the macro, where SE at 1 holds each gate open. OpenSTA warns
-once a gate that the value differs from the 1 that ``scan_en`` brings.
+a clock gate whose SE is held at 1, and would leave every register and SRAM behind the 787 gates
+untimed. At 0 the clock passes as it does in the macro, where SE at 1 holds each gate open.
+OpenSTA warns once a gate that the value differs from the 1 that ``scan_en`` brings.
 
 Each timing model is written in a session that loads one corner only, because with both
 corners loaded the fast model gets the slow clock-to-output and hides hold misses at your top.
@@ -192,13 +188,15 @@ Clocks
 ``clk`` is the 1.2 GHz core clock. It enters at the southwest corner of the macro, where the
 chip's clock spine ends, 3.0 um from the corner on the south edge. A trunk on M6 and M7 takes it
 to the middle of the datapath band, and the macro's own tree reaches every register and SRAM from
-there. ``pclk`` is the 200 MHz APB clock, asynchronous to ``clk``, with a small tree of its own.
+there. Each SRAM's clock pin is driven by a clock gate of its own, beside the pin, which passes
+the clock only in the cycles that read or write the SRAM. ``pclk`` is the 200 MHz APB clock,
+asynchronous to ``clk``, with a small tree of its own.
 
 Balance your clock tree against the macro's insertion delay, so that the macro's registers see
 the clock edge together with the registers that talk to them. The port budgets count from the
-mean arrival, which in release 1.1 is |clk_mean_ss| after the ``clk`` pin at SS and |clk_mean_ff|
-at FF. The timing models give the insertion delay of each clock pin as a shortest and a longest
-clock-tree path, against the slew at the pin:
+mean arrival, which is |clk_mean_ss| after the ``clk`` pin at SS and |clk_mean_ff| at FF. The
+timing models give the insertion delay of each clock pin as a shortest and a longest clock-tree
+path, against the slew at the pin:
 
 .. list-table::
    :header-rows: 1
@@ -218,12 +216,12 @@ clock-tree path, against the slew at the pin:
 
 The mean arrivals are those of the hand-off constraints, with the ``BUFx4`` driving cell of the
 constraints on the clock pin. The tree paths are read from the models at a 20 ps slew at the pin.
-The shortest path of ``clk`` is that of the SRAM clock pins, which are clocked ahead of the
-registers on a branch of their own. The flow's clock report times the same extraction as the
+The shortest path of ``clk`` is on the SRAM branch, which is clocked ahead of the registers and
+reaches each SRAM through its gate. The flow's clock report times the same extraction as the
 hand-off parasitics. With the same driving cell and without derates, it gives the latest
 register of ``clk`` at |clk_insertion_ss| at SS and |clk_insertion_ff| at FF, with |clk_skew_ss|
 and |clk_skew_ff| of skew among the registers, inside the 380 ps and 60 ps that the
-requirements allow.
+requirements allow. It gives the SRAM clock pins at |sram_clk_ss| at SS and |sram_clk_ff| at FF.
 
 Resets
 ------
@@ -248,7 +246,7 @@ value.
 
    * - Chains
      - Clock
-     - Registers a chain, release 1.1
+     - Registers a chain
      - Ports
    * - 0 to 14
      - ``clk``
@@ -278,8 +276,7 @@ the macro's own.
 ``make views`` holds a few port arcs of each model against the routed design's own timing in a new
 OpenROAD session with the hand-off netlist and parasitics at the same corner, with no driving
 cell and zero external delay. The input checks are compared at the derates and the
-clock-to-output without them. The worst differences of release 1.1, model minus routed design,
-were:
+clock-to-output without them. The worst differences, model minus routed design, are:
 
 .. list-table::
    :header-rows: 1
@@ -332,17 +329,19 @@ macro's own derated timing.
 
 The sessions that write the models time the macro with no driving cell, and there the worst
 input hold reads |hold_inputs_ss| at SS and |hold_inputs_ff| at FF, on ``scan_in[15]`` into the
-first register of chain 15, so every input meets hold inside the macro even without a driving
-cell. With the driving cell of the constraints the macro meets hold at every
-port, by at least |read_hold_ss| at SS and |read_hold_ff| at FF.
+first register of chain 15 (``u_apb.prdata[1]``). Without a driving cell this input misses hold
+inside the macro by less than 1 ps, where release 1.1 met it by 1.5 ps at SS. The model of
+``scan_in[15]`` asks for that hold, so a top that meets hold against the models covers it. With
+the driving cell of the constraints the macro meets hold at every port, by at least
+|read_hold_ss| at SS and |read_hold_ff| at FF.
 
 Power
 -----
 
-The macro has one supply pair, VDD and VSS, at 0.7 V. Signals use M1 to M7, and the grid has
-straps on M8 and M9. In release 1.1 the macro draws about |power| with the workload of the sign-off
-configuration, of which the twenty SRAMs take most. Each 256x256 SRAM is counted at 2 mW and each
-other SRAM at 1 mW on top of its view's pin power.
+The macro has one supply pair, VDD and VSS, at 0.7 V. Signals use M1 to M7, and the grid has straps
+on M8 and M9. The macro draws about |power| with the workload of the sign-off configuration, of
+which the twenty SRAMs take most, so each rail carries about |grid_current|. Each 256x256 SRAM is
+counted at 2 mW and each other SRAM at 1 mW on top of its view's pin power.
 
 Your grid lands on the macro at feed points on a 50 um pitch: at each node of a 50 um grid over
 the macro, one point of each net lies on that net's M9 strap nearest the node. The M9 straps are
@@ -350,19 +349,20 @@ the macro, one point of each net lies on that net's M9 strap nearest the node. T
 abstract gives VDD and VSS as pins on exactly those 14 straps, over the macro's full height. The
 sign-off configuration lists the same points as its power sources.
 
-The drop budget is 2% of the supply, 14 mV, on each rail. Sign-off measures it from the feed
-points to the macro's cells, so the whole 2% is the macro's own share, and your grid's drop down
-to the feed points comes on top of it, out of your chip's budget. In run 20 the macro took
-|ir_vdd| on VDD and |ir_vss| on VSS, both at the last symbol-bank SRAM, so about 0.7% of the
-supply, 5.0 mV, is left to your grid on each rail if the chip holds 2% in all.
+The drop budget is 2% of the supply, 14 mV, on each rail. Sign-off measures it from the feed points
+to the macro's cells, so the whole 2% is the macro's own share, and your grid's drop down to the
+feed points comes on top of it, out of your chip's budget. In run 23 the macro took |ir_vdd| on VDD,
+at a clock buffer at (106.8, 131.5) um, and |ir_vss| on VSS, at a cell at (101.8, 103.7) um, so
+about 0.9% of the supply, 6.6 mV, is left to your grid on each rail if the chip holds 2% in all. In
+release 1.1 the worst drop was 1.28% (9.0 mV), at the last symbol-bank SRAM.
 
 Known limits
 ------------
 
-* In release 1.1, the hand-off read of mode ``func`` at SS is |tready_gap| more optimistic than
-  sign-off on the path from ``m_axis_tready`` to the egress data clock gate, because the hand-off
-  constraints count the port budgets of ``clk`` from another register than sign-off does, as
-  "Hand-off views" says.
+* The hand-off constraints count the port budgets of ``clk`` from another register than sign-off
+  does, so the hand-off read of a path from a ``clk`` input can be slightly more optimistic than
+  sign-off, as "Hand-off views" says. Release 1.2's gap is not measured. Release 1.1's was
+  |tready_gap| at SS on the path from ``m_axis_tready`` to the egress data clock gate.
 * The SRAMs have a typical Liberty view only. SRAM timing is derated by 10% instead, and every
   figure that rests on the SRAMs is an estimate.
 * The clock-to-output and insertion arcs of the models carry no derate, because the model writer
@@ -377,73 +377,78 @@ Known limits
 * The hand-off constraints need ``-reference_pin``. A timer without it must place each port
   delay at the mean arrival given in the comment for the corner it times.
 
-Release 1.1's figures (run 20)
+Release 1.2's figures (run 23)
 ------------------------------
 
-The figures below are release 1.1's. Its layout and views were built by run 20, one ``make
-signoff`` of commit c9848f2 on a fresh clone, which rebuilt release 1.0 and then release 1.1's
-ECO on it, and the whole sign-off of both releases ended SIGNOFF PASS (record of run 20). In that
-commit ``make eco1-views`` wrote and checked release 1.1's views, as ``make views`` does in the
-current design, and ``make eco1-clock-report`` ran its clock report. Release 1.2's figures will
-replace these after its release run.
+The figures below are release 1.2's. Its layout and views were built by run 23, one ``make signoff``
+of commit ac3b6e9 on a fresh clone with an empty build folder, whose sign-off ended SIGNOFF PASS
+with 29 checks passed (record of run 23). ``make views`` wrote and checked the views in that run,
+and ``make clock-report`` ran the clock report on its final stage. Three figures of the
+``m_axis_tready`` path were not measured on release 1.2's views and are release 1.1's, from run 20,
+as the table says.
 
-.. |cells| replace:: 90,391
-.. |cells_net| replace:: 552
-.. |cells_added| replace:: 714
-.. |cells_removed| replace:: 162
-.. |clk_mean_ss| replace:: 354.7 ps
-.. |clk_mean_ff| replace:: 248.7 ps
-.. |pclk_mean_ss| replace:: 118.2 ps
-.. |pclk_mean_ff| replace:: 78.6 ps
-.. |clk_tree_ss| replace:: 251.7 to 372.5 ps
-.. |clk_tree_ff| replace:: 181.6 to 264.4 ps
+.. |cells| replace:: 89,907
+.. |clk_mean_ss| replace:: 344.7 ps
+.. |clk_mean_ff| replace:: 247.9 ps
+.. |pclk_mean_ss| replace:: 116.1 ps
+.. |pclk_mean_ff| replace:: 77.2 ps
+.. |clk_tree_ss| replace:: 235.4 to 372.5 ps
+.. |clk_tree_ff| replace:: 166.4 to 272.0 ps
 .. |clk_insertion_ss| replace:: 377.4 ps
-.. |clk_insertion_ff| replace:: 265.6 ps
-.. |clk_skew_ss| replace:: 29.5 ps
-.. |clk_skew_ff| replace:: 22.2 ps
-.. |pclk_tree_ss| replace:: 106.6 to 117.8 ps
-.. |pclk_tree_ff| replace:: 69.4 to 81.0 ps
-.. |read_func_ss| replace:: +21.3 ps, +29.6 ps
-.. |read_func_ff| replace:: +175.0 ps, +8.0 ps
-.. |read_shift_ss| replace:: +4,150.1 ps, +29.6 ps
-.. |read_shift_ff| replace:: +4,569.5 ps, +8.0 ps
-.. |hold_inputs_ss| replace:: +1.5 ps
-.. |hold_inputs_ff| replace:: +1.8 ps
-.. |read_hold_ss| replace:: 29.6 ps
-.. |read_hold_ff| replace:: 8.0 ps
-.. |hold_inside_ss| replace:: +32.1 ps
-.. |hold_inside_ff| replace:: +8.0 ps
-.. |setup_ss| replace:: +20.6 ps
-.. |signoff_setup| replace:: +20.57 ps
+.. |clk_insertion_ff| replace:: 273.2 ps
+.. |clk_skew_ss| replace:: 40.5 ps
+.. |clk_skew_ff| replace:: 36.6 ps
+.. |sram_clk_ss| replace:: 249.8 to 274.6 ps
+.. |sram_clk_ff| replace:: 174.2 to 201.4 ps
+.. |pclk_tree_ss| replace:: 105.9 to 116.4 ps
+.. |pclk_tree_ff| replace:: 69.4 to 79.4 ps
+.. |read_func_ss| replace:: +9.3 ps, +25.5 ps
+.. |read_func_ff| replace:: +174.7 ps, +9.4 ps
+.. |read_shift_ss| replace:: +4,268.3 ps, +25.5 ps
+.. |read_shift_ff| replace:: +4,628.6 ps, +9.4 ps
+.. |read_setup_ss| replace:: +9.3 ps
+.. |hold_inputs_ss| replace:: -0.9 ps
+.. |hold_inputs_ff| replace:: -0.5 ps
+.. |read_hold_ss| replace:: 25.5 ps
+.. |read_hold_ff| replace:: 9.4 ps
+.. |hold_inside_ss| replace:: +27.9 ps
+.. |hold_inside_ff| replace:: +9.5 ps
+.. |setup_ss| replace:: +9.3 ps
+.. |hold_ff| replace:: +9.3 ps
+.. |signoff_setup| replace:: +9.35 ps
+.. |signoff_tready| replace:: +22.83 ps
+.. |reference_signoff| replace:: 373.1 ps
+.. |arc_sdata_ss| replace:: -0.1 ps, +0.1 ps
+.. |arc_sdata_ff| replace:: +0.1 ps, -0.2 ps
+.. |arc_svalid_ss| replace:: +0.1 ps, +0.2 ps
+.. |arc_svalid_ff| replace:: +0.0 ps, +0.2 ps
+.. |arc_paddr_ss| replace:: +0.7 ps, -0.0 ps
+.. |arc_paddr_ff| replace:: +0.3 ps, +0.0 ps
+.. |arc_pwdata_ss| replace:: +0.6 ps, +12.1 ps
+.. |arc_pwdata_ff| replace:: +0.3 ps, +5.7 ps
+.. |arc_mdata_ss| replace:: -0.2 ps, -0.2 ps
+.. |arc_mdata_ff| replace:: +0.2 ps, -0.3 ps
+.. |arc_mvalid_ss| replace:: -0.5 ps, -0.3 ps
+.. |arc_mvalid_ff| replace:: +0.2 ps, -0.1 ps
+.. |arc_prdata_ss| replace:: +0.2 ps, -0.1 ps
+.. |arc_prdata_ff| replace:: +0.0 ps, -0.1 ps
+.. |arc_pready_ss| replace:: -0.1 ps, -0.2 ps
+.. |arc_pready_ff| replace:: +0.2 ps, -0.0 ps
+.. |arc_derate_ss| replace:: 12.1 to 31.8 ps
+.. |arc_derate_ff| replace:: 6.8 to 20.1 ps
+.. |arc_early_gap| replace:: 24.8 ps
+.. |arc_optimism| replace:: 0.5 ps
+.. |arc_pessimism| replace:: 12.1 ps (hold of ``pwdata[0]`` at SS)
+.. |power| replace:: 76.79 mW
+.. |grid_current| replace:: 109.7 mA
+.. |ir_vdd| replace:: 1.06% (7.4 mV)
+.. |ir_vss| replace:: 0.97% (6.8 mV)
+
+.. Release 1.1's figures of the m_axis_tready path, from run 20
+
 .. |handoff_tready| replace:: +21.3 ps
 .. |tready_gap| replace:: 0.7 ps
 .. |reference_handoff| replace:: 383.6 ps
-.. |reference_signoff| replace:: 384.3 ps
-.. |hold_ff| replace:: +8.0 ps
-.. |arc_sdata_ss| replace:: +0.0 ps, -0.1 ps
-.. |arc_sdata_ff| replace:: -0.0 ps, +0.0 ps
-.. |arc_svalid_ss| replace:: +0.1 ps, -0.1 ps
-.. |arc_svalid_ff| replace:: +0.0 ps, -0.0 ps
-.. |arc_paddr_ss| replace:: +0.3 ps, -0.0 ps
-.. |arc_paddr_ff| replace:: +0.1 ps, -0.1 ps
-.. |arc_pwdata_ss| replace:: +6.0 ps, +10.3 ps
-.. |arc_pwdata_ff| replace:: +1.4 ps, +4.7 ps
-.. |arc_mdata_ss| replace:: +0.1 ps, -0.2 ps
-.. |arc_mdata_ff| replace:: +0.2 ps, -0.2 ps
-.. |arc_mvalid_ss| replace:: -0.8 ps, -0.2 ps
-.. |arc_mvalid_ff| replace:: -0.3 ps, -0.3 ps
-.. |arc_prdata_ss| replace:: -0.1 ps, -0.1 ps
-.. |arc_prdata_ff| replace:: +0.1 ps, -0.1 ps
-.. |arc_pready_ss| replace:: -0.1 ps, -0.1 ps
-.. |arc_pready_ff| replace:: +0.1 ps, -0.0 ps
-.. |arc_derate_ss| replace:: 12.2 to 32.3 ps
-.. |arc_derate_ff| replace:: 6.8 to 20.0 ps
-.. |arc_early_gap| replace:: 28.8 ps
-.. |arc_optimism| replace:: 0.8 ps
-.. |arc_pessimism| replace:: 10.3 ps (hold of ``pwdata[0]`` at SS)
-.. |power| replace:: 131.5 mW
-.. |ir_vdd| replace:: 1.28% (9.0 mV)
-.. |ir_vss| replace:: 1.25% (8.8 mV)
 
 .. list-table::
    :header-rows: 1
@@ -454,26 +459,32 @@ replace these after its release run.
    * - cells of the hand-off netlist, the 20 SRAMs included, taps and fill aside
      - |cells|
      - view check, netlist against the routed database
-   * - cells added and removed by the ECO against release 1.0's routed layout
-     - |cells_added|, |cells_removed|
-     - the sign-off's frozen check of release 1.1
    * - setup slack at SS, hold slack at FF
      - |setup_ss|, |hold_ff|
-     - the flow's report of release 1.1's repair stage, on extracted wires
+     - the flow's timing report of its final stage (``7_1_eco``), on extracted wires
    * - slack of the hand-off constraints
      - see "Hand-off views"
      - view check, new timer sessions
-   * - setup slack from ``m_axis_tready`` to the egress data gate at SS, sign-off and hand-off
-     - |signoff_setup|, |handoff_tready|
-     - the sign-off's slack check of release 1.1 in run 20, and one OpenSTA session on the
-       ``func`` views of run 20, read as the view check reads them, with
-       ``report_checks -from`` the port
-   * - clock arrival at the register that the budgets of ``clk`` count from, at SS, hand-off and
-       sign-off
-     - |reference_handoff|, |reference_signoff|
-     - the same OpenSTA session, and the sign-off's setup report of mode ``func`` at SS in run 20
+   * - worst setup slack at SS, sign-off and hand-off
+     - |signoff_setup|, |read_setup_ss|
+     - the sign-off's slack check in run 23, and the view check's new timer session of mode
+       ``func`` at SS
+   * - setup slack from ``m_axis_tready`` to the egress data gate at SS, sign-off
+     - |signoff_tready|
+     - the sign-off's setup timing of mode ``func`` at SS in run 23
+   * - clock arrival at the register that sign-off counts the budgets of ``clk`` from, at SS
+     - |reference_signoff|
+     - the sign-off's setup report of mode ``func`` at SS in run 23
+   * - release 1.1, hand-off read and gap from ``m_axis_tready`` to the egress data gate, and
+       arrival at the hand-off's reference register, at SS
+     - |handoff_tready|, |tready_gap|, |reference_handoff|
+     - release 1.1's, from one OpenSTA session on the ``func`` views of run 20 with
+       ``report_checks -from`` the port. Not measured on release 1.2's views.
    * - hold slack inside the macro, SS and FF
      - |hold_inside_ss|, |hold_inside_ff|
+     - view check, model sessions
+   * - worst input hold without a driving cell, SS and FF
+     - |hold_inputs_ss|, |hold_inputs_ff|
      - view check, model sessions
    * - mean clock arrival, ``clk`` at SS and FF
      - |clk_mean_ss|, |clk_mean_ff|
@@ -489,13 +500,22 @@ replace these after its release run.
      - timing models at a 20 ps slew
    * - ``clk`` insertion and skew among registers, SS and FF
      - |clk_insertion_ss| and |clk_skew_ss| at SS, |clk_insertion_ff| and |clk_skew_ff| at FF
-     - clock report in run 20, on the flow's extraction
+     - clock report in run 23, on the flow's extraction
+   * - SRAM clock pins, SS and FF
+     - |sram_clk_ss| and |sram_clk_ff|
+     - clock report in run 23, on the flow's extraction
+   * - scan chain lengths
+     - see "Scan"
+     - the flow's scan chain report in run 23
    * - port arcs against the routed design
      - see "Timing at the ports"
      - view check, port arc sessions
    * - workload power
      - |power|
-     - the sign-off's power check of release 1.1 in run 20
+     - the sign-off's power check in run 23
+   * - mean current in each rail, the workload power over 0.7 V
+     - |grid_current|
+     - the sign-off's power check in run 23
    * - static drop, VDD and VSS
      - |ir_vdd|, |ir_vss|
-     - the sign-off's ir check of release 1.1 in run 20
+     - the sign-off's ir check in run 23

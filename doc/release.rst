@@ -2,13 +2,110 @@ Release 1.2
 ===========
 
 Release 1.2 is a power recovery re-spin of the ``rq_decoder`` macro from the RTL, on release
-1.1's outline, pins, macro placement and supply grid. It is in progress and not yet signed off.
-The register CYCLES is part of its RTL and testbench, exactly as release 1.1's patch wrote them,
-and ``make signoff`` builds one layout from the RTL, from synthesis to GDS, and runs the whole
-sign-off and the project's checks on it. The testbench, the SRAM and cell models and the test
-vectors are locked in the state that release 1.1's patch gave them. Run 21, the baseline, builds
-the folded RTL with release 1.1's flow settings and signs it off whole. Release 1.2's figures
-will be given here after its release run.
+1.1's outline, pins, macro placement and supply grid, so that the chip top can take its abstract
+in place of release 1.1's. Its function is release 1.1's at every port and in every cycle. Each
+SRAM wrapper gates its macro's clock to the cycles that read or write it, and the workload power
+falls from 131.48 mW to 76.79 mW.
+
+Verdict
+-------
+
+Release 1.2 is commit ac3b6e9, tagged ``v1.2``. Run 23, one ``make signoff THREADS=8
+SIGNOFF_JOBS=4`` of that commit on a fresh clone with an empty build folder and an empty HOME,
+beside the locked files and without ``--record``, so that the lock and the record were judged,
+ended::
+
+    SIGNOFF PASS rq_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every project step of the run passed (18 of 18, record of run 23).
+
+What changed
+------------
+
+* CYCLES is part of the RTL, the testbench and the control unit's test, exactly as release 1.1's
+  patch wrote them (commit d32f7ce). Release 1.1's ECO stages, its configuration
+  ``rq_decoder_eco1`` and ``eco/`` are gone from the build, and stay in commit c9848f2.
+* Each SRAM wrapper (``rqd_sram_*``) holds a clock gate behind ``rqd_clock_gate``, enabled in
+  the cycles that read or write, forced on in reset, with its test enable from ``scan_en``
+  (specification, section "Power"). No register gains a second level of gates.
+* The clock tree stage hangs the 20 gates on the SRAM branch, moves each beside its macro's
+  clock pin and sizes it for the pin, and sizes the 29 gates of more than 64 registers for the
+  tree below them, which keeps the insertion delay within its limit. The routed repair keeps
+  5 ps of setup for the gates' enables, which meet setup at the branch's early arrival.
+* ``signoff/rq_decoder.toml`` has the release's goals: power at most 105.2 mW and workload
+  energy at most 7,812.3 nJ, 20% below release 1.1's, and at most 70,167 bench cycles.
+* ``make signoff`` also runs ``make lockstep`` (release 1.1's RTL from commit d32f7ce beside the
+  current one on the bench, every port compared from reset), the induction proofs of ``make
+  build-invariant`` and ``make sram-read-proofs``, ``make activity`` and ``make
+  power-breakdown``.
+
+Figures
+-------
+
+From run 23, against release 1.1's in run 20. Power and SRAM figures rest on the typical-only
+SRAM views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 20)
+     - Release 1.2 (run 23)
+   * - workload power
+     - 131.48 mW
+     - 76.79 mW
+   * - internal, switching, leakage
+     - 83.10, 14.03, 2.67 mW (run 21)
+     - 29.17, 12.95, 2.67 mW
+   * - SRAM groups SB, DM, BI, CR, BK, with the fixed power
+     - 43.1, 21.4, 17.1, 8.5, 8.5 mW (run 21, the same function re-spun)
+     - 22.2, 10.1, 5.0, 3.9, 3.1 mW
+   * - registers, clock tree and gates, units' logic
+     - 12.0, 9.2, 9.4 mW (run 21)
+     - 11.9, 8.8, 9.2 mW
+   * - workload energy
+     - 9,765.4 nJ
+     - 5,703.3 nJ
+   * - bench cycles
+     - 70,167
+     - 70,167
+   * - setup SS, hold FF (sign-off)
+     - +20.57 ps, +8.01 ps
+     - +9.35 ps, +9.28 ps
+   * - insertion SS, FF
+     - 377.4, 265.6 ps
+     - 377.4, 273.2 ps
+   * - skew SS, FF
+     - 29.5, 22.2 ps
+     - 40.5, 36.6 ps
+   * - SRAM offset SS, FF
+     - 53.8, 29.5 ps
+     - 43.0, 29.1 ps
+   * - mean arrival SS, FF
+     - 364.8, 254.5 ps
+     - 354.0, 253.6 ps
+   * - drop VDD, VSS
+     - 1.28%, 1.25%
+     - 1.06%, 0.97%
+   * - cells synthesized, placed, in the hand-off netlist
+     - 75,208, 90,371, 90,391
+     - 75,402, 89,887, 89,907
+   * - clock gates
+     - 767
+     - 787 (20 on the SRAMs)
+   * - SLVT share
+     - 2.0%
+     - 2.1%
+   * - crossbar overflow
+     - 0
+     - 0
+   * - bank to engine, engine to bank
+     - +340.0, +239.4 ps
+     - +355.7, +242.1 ps
+
+The abstract (``rq_decoder.lef``) equals release 1.1's byte for byte, so its outline, pins and
+pin shapes are unchanged. The Liberty models, netlist, SPEF and SDC are rebuilt, and the
+integration notes give the new clock arrivals, power and grid current.
 
 Releases 1.1 and 1.0 below are rebuilt from their own commits, and their sign-off record is run
 20. Their bench is the one before CYCLES was folded into the RTL, so a sign-off of either beside
