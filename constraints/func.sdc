@@ -1,7 +1,14 @@
 # rq_decoder functional mode
 
 # Core clock
-create_clock -name clk -period 833 [get_ports clk]
+# The speed grade sets the core period in ps: 833 for the specification's grade and 769 for grade
+# 1300. The flow's settings and each sign-off configuration's func mode give it as CORE_PERIOD_PS;
+# without it the constraints stop. Port budgets stay in ps whatever the grade.
+set core_period $::env(CORE_PERIOD_PS)
+if {![string is double -strict $core_period] || $core_period <= 0} {
+  error "CORE_PERIOD_PS must be a period in ps, not '$core_period'"
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -60,13 +67,14 @@ set_output_delay {*}$apb_outside -max 2500 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
 
 # Scan ports
-# Give the chain ports half of their chain's period. They carry no data in this mode, but the
-# chain ends stay timed, and chain 15 is the pclk chain.
+# Give the chain ports half of their chain's period, rounded up to a whole ps. They carry no data
+# in this mode, but the chain ends stay timed, and chain 15 is the pclk chain.
+set core_scan_half [expr {int(ceil($core_period / 2.0))}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_outside -max 417 $core_scan_in
+set_input_delay {*}$core_outside -max $core_scan_half $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 417 $core_scan_out
+set_output_delay {*}$core_outside -max $core_scan_half $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$apb_outside -max 2500 [get_ports {scan_in[15]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[15]}]
@@ -77,10 +85,10 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 # Each reset input feeds a reset synchronizer in both domains. Bound it to one period of the
 # domain that it enters and drop its hold check, because the assertion is asynchronous and
 # the release is retimed by the synchronizer.
-set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 833 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks pclk]
 set_false_path -hold -from [get_ports presetn]
 
@@ -88,14 +96,14 @@ set_false_path -hold -from [get_ports presetn]
 # Bound the start request, the done acknowledge and the reset handshake into the core
 # synchronizers to one core period, and drop hold, because the clocks are asynchronous.
 set core_sync_inputs [get_pins {u_ctrl.*u_stage0/D}]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks pclk] -to $core_sync_inputs
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to $core_sync_inputs
 set_false_path -hold -from [get_clocks pclk] -to $core_sync_inputs
 
 # Bound the configuration registers into the core to one core period, and drop hold. The APB
 # side holds them stable from the start request until its acknowledge, so the core samples
 # them only after its synchronizer has seen the request.
 set config_registers [get_cells {u_apb.cfg_*}]
-set_max_delay 833 -ignore_clock_latency -from $config_registers -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $config_registers -to [get_clocks clk]
 set_false_path -hold -from $config_registers -to [get_clocks clk]
 
 # Crossings from clk to pclk

@@ -30,6 +30,9 @@ export FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 # Bar the Q-output flops, which have no scan twin, and the cells that the kit's own flow bars.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL* SDF* ICG*
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+# Core period in ps of the speed grade that the flow closes against, read by the functional
+# constraints: 833 for the specification's grade, 769 for grade 1300
+export CORE_PERIOD_PS ?= 833
 export FUNC_SDC = constraints/func.sdc
 export SHIFT_SDC = constraints/shift.sdc
 
