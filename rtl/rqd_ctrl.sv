@@ -110,6 +110,8 @@ module rqd_ctrl #(
   logic check_sum;
   logic [11:0] row_total;
   logic [11:0] wide_total;
+  logic [11:0] row_total_held;
+  logic [11:0] wide_total_held;
   logic [7:0] p1_next;
   logic [11:0] cap_head;
   logic [10:0] cap_room;
@@ -214,9 +216,20 @@ module rqd_ctrl #(
       end
       if ((phase == PHASE_CHECK) & (check_step == 2'd0)) begin
         check_basic <= ~param_oversize_held & (cfg.k != 11'd0) & (cfg.k <= cfg.k_prime) & (cfg.p != 8'd0) & (cfg.p <= 8'd128) & (cfg.h >= 10'd2) & (cfg.s != 10'd0) & (cfg.w > 11'(cfg.s));
-        check_fit <= row_total <= 12'd1024;
-        check_sum <= wide_total == row_total;
       end
+      if ((phase == PHASE_CHECK) & (check_step == 2'd1)) begin
+        check_fit <= row_total_held <= 12'd1024;
+        check_sum <= wide_total_held == row_total_held;
+      end
+    end
+  end
+
+  // Hold the sums for the next check step, so that neither the adds nor the compares reach a
+  // result alone within one cycle
+  always_ff @(posedge clk) begin
+    if ((phase == PHASE_CHECK) & (check_step == 2'd0)) begin
+      row_total_held <= row_total;
+      wide_total_held <= wide_total;
     end
   end
 

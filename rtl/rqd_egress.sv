@@ -250,91 +250,119 @@ module rqd_egress #(
   // ---------------------------------------------------------------------------
   // Output stream in ESI order, two beats per sub-symbol, from registers at the pins
 
-  logic [10:0] next_esi;
-  logic [PAIR_BITS-1:0] next_pair;
-  logic [10:0] present_esi;
-  logic [PAIR_BITS-1:0] present_pair;
-  logic present_beat;
-  logic send_fire;
-  logic second_load;
-  logic first_load;
-  logic data_load;
-  logic [PAIR_BITS-1:0] load_pair;
-  logic data_clk;
-  logic [255:0] data_q;
+  // Keep m_axis_tready to m_axis_tvalid, spare_valid and the hold multiplexers of the pin
+  // registers, because it arrives late in the cycle. The pin registers take no clock gate. Beats
+  // are pushed on the registered space of the spare entry, which holds a beat pushed while the
+  // pins are stalled, so no beat is lost or sent twice.
 
-  assign send_fire = m_axis_tvalid && m_axis_tready;
-  assign second_load = send_fire && !present_beat;
-  assign first_load = (!m_axis_tvalid || (send_fire && present_beat))
-                      && (next_esi != cfg.k) && result_full[next_pair];
-  assign data_load = second_load || first_load;
-  assign load_pair = present_beat ? next_pair : present_pair;
+  logic [10:0] beat_esi;
+  logic [PAIR_BITS-1:0] beat_pair;
+  logic beat_high;
+  logic beat_last;
+  logic [255:0] beat_data;
+  logic space;
+  logic push;
+  logic pin_load;
+  logic spare_valid;
+  logic spare_clk;
+  logic [255:0] spare_data;
+  logic [10:0] spare_esi;
+  logic spare_last;
+  logic [255:0] pin_data;
+  logic [10:0] pin_esi;
+  logic pin_last;
+  logic last_pushed;
 
-  // The buffer is free once its second word sits in the output register
+  assign space = !spare_valid;
+  assign push = space && (beat_esi != cfg.k) && result_full[beat_pair];
+  assign beat_last = beat_high && (beat_esi == cfg.k - 11'd1);
+  assign beat_data = beat_high ? result[beat_pair][511:256] : result[beat_pair][255:0];
+  assign pin_load = (m_axis_tready || !m_axis_tvalid) && (spare_valid || push);
+
+  // Free the buffer once its high half is pushed
   always_comb begin
     result_free = '0;
-    result_free[present_pair] = second_load;
+    result_free[beat_pair] = push && beat_high;
   end
 
+  // Step through the beats, low half first
+  // Reset the step too, so that push is known from reset on, as m_axis_tvalid takes it.
+  always_ff @(posedge clk) begin
+    if (reset || output_start) begin
+      beat_esi <= 11'd0;
+      beat_pair <= '0;
+      beat_high <= 1'b0;
+    end
+    else if (push) begin
+      beat_high <= !beat_high;
+      if (beat_high) begin
+        beat_esi <= beat_esi + 11'd1;
+        beat_pair <= following(beat_pair);
+      end
+    end
+  end
+
+  // Track the pins and the spare entry
   always_ff @(posedge clk) begin
     if (reset) begin
       m_axis_tvalid <= 1'b0;
-      output_done <= 1'b0;
+      spare_valid <= 1'b0;
     end
     else begin
-      if (data_load) begin
-        m_axis_tvalid <= 1'b1;
-      end
-      else if (send_fire) begin
-        m_axis_tvalid <= 1'b0;
-      end
-      output_done <= send_fire && present_beat && (present_esi == cfg.k - 11'd1);
+      m_axis_tvalid <= (m_axis_tvalid && !m_axis_tready) || spare_valid || push;
+      spare_valid <= (spare_valid || push) && m_axis_tvalid && !m_axis_tready;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_start) begin
-      next_esi <= 11'd0;
-      next_pair <= '0;
-      present_beat <= 1'b1;
-    end
-    else if (second_load) begin
-      present_beat <= 1'b1;
-    end
-    else if (first_load) begin
-      present_beat <= 1'b0;
-      present_esi <= next_esi;
-      present_pair <= next_pair;
-      next_esi <= next_esi + 11'd1;
-      next_pair <= following(next_pair);
-    end
-  end
-
-  // Mark the last beat
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      m_axis_tlast <= 1'b0;
-    end
-    else if (second_load) begin
-      m_axis_tlast <= (present_esi == cfg.k - 11'd1);
-    end
-    else if (first_load) begin
-      m_axis_tlast <= 1'b0;
-    end
-  end
-
-  rqd_clock_gate u_data_gate (
+  // Copy every pushed beat into the spare entry
+  rqd_clock_gate u_spare_gate (
     .clk(clk),
-    .enable(data_load || reset),
+    .enable(push || reset),
     .test_enable(scan_en),
-    .gated_clk(data_clk)
+    .gated_clk(spare_clk)
   );
 
-  always_ff @(posedge data_clk) begin
-    data_q <= present_beat ? result[load_pair][255:0] : result[load_pair][511:256];
+  always_ff @(posedge spare_clk) begin
+    spare_data <= beat_data;
+    spare_esi <= beat_esi;
+    spare_last <= beat_last;
   end
 
-  assign m_axis_tdata = data_q;
-  assign m_axis_tuser = {13'd0, present_esi};
+  // Load the pins from the spare entry when it is full, else from the pushed beat
+  always_ff @(posedge clk) begin
+    pin_data <= pin_load ? (spare_valid ? spare_data : beat_data) : pin_data;
+    pin_esi <= pin_load ? (spare_valid ? spare_esi : beat_esi) : pin_esi;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pin_last <= 1'b0;
+    end
+    else begin
+      pin_last <= pin_load ? (spare_valid ? spare_last : beat_last) : pin_last;
+    end
+  end
+
+  assign m_axis_tdata = pin_data;
+  assign m_axis_tuser = {13'd0, pin_esi};
+  assign m_axis_tlast = pin_last;
+
+  // Flag the end once the last beat has left the pins
+  // Decode the flag from registers. It is high in the cycle after the last transfer, which adds no
+  // cycle to CYCLES. With m_axis_tready held high the spare entry stays empty and every push
+  // loads the pins directly, so only back-pressure moves beats.
+  always_ff @(posedge clk) begin
+    if (reset || output_start) begin
+      last_pushed <= 1'b0;
+    end
+    else if (push && beat_last) begin
+      last_pushed <= 1'b1;
+    end
+    else if (output_done) begin
+      last_pushed <= 1'b0;
+    end
+  end
+
+  assign output_done = last_pushed && !m_axis_tvalid && !spare_valid;
 
 endmodule

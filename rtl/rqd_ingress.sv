@@ -178,8 +178,10 @@ module rqd_ingress (
   end
 
   // Sub-symbol registers; zeroed at INIT for the LDPC, HDPC and padding rows
-  assign beat0_enable = (first_fire && mode == MODE_RECEIVE) || init_start || reset;
-  assign beat1_enable = (second_fire && mode == MODE_RECEIVE) || init_start || reset;
+  // Open each gate on the registered ready alone and hold the word while TVALID is low, because
+  // TVALID arrives too late for a gate's enable, whose clock runs ahead of the registers'.
+  assign beat0_enable = (s_axis_tready && !second_beat && mode == MODE_RECEIVE) || init_start || reset;
+  assign beat1_enable = (s_axis_tready && second_beat && mode == MODE_RECEIVE) || init_start || reset;
 
   rqd_clock_gate u_beat0_gate (
     .clk(clk),
@@ -196,11 +198,21 @@ module rqd_ingress (
   );
 
   always_ff @(posedge beat0_clk) begin
-    beat0_q <= init_start ? 256'd0 : s_axis_tdata;
+    if (init_start) begin
+      beat0_q <= 256'd0;
+    end
+    else if (s_axis_tvalid) begin
+      beat0_q <= s_axis_tdata;
+    end
   end
 
   always_ff @(posedge beat1_clk) begin
-    beat1_q <= init_start ? 256'd0 : s_axis_tdata;
+    if (init_start) begin
+      beat1_q <= 256'd0;
+    end
+    else if (s_axis_tvalid) begin
+      beat1_q <= s_axis_tdata;
+    end
   end
 
   assign store_write_data = {beat1_q, beat0_q};

@@ -87,13 +87,22 @@ module rqd_tuple (
   } job_t;
 
   // Degree from v = Rand(y, 0, 2^20), before the W-2 cap
+  // The bounds rise, so the compares form a thermometer code, and the degree is the one place
+  // where it ends. Encoding that place takes two gate levels where a sum of the compares took six.
   function automatic logic [4:0] degree_of(input logic [19:0] v);
-    logic [4:0] count;
-    count = 5'd1;
+    logic [30:1] at_least;
+    logic [4:0] degree;
+    at_least[1] = 1'b1;
     for (int d = 1; d <= 29; d++) begin
-      count = count + {4'd0, v >= DEGREE_F[d]};
+      at_least[d+1] = v >= DEGREE_F[d];
     end
-    degree_of = count;
+    degree = 5'd0;
+    for (int d = 1; d <= 30; d++) begin
+      if (at_least[d] && (d == 30 || !at_least[(d == 30) ? 30 : d + 1])) begin
+        degree = degree | 5'(d);
+      end
+    end
+    degree_of = degree;
   endfunction
 
   // Modular steps on values below the modulus
@@ -162,7 +171,6 @@ module rqd_tuple (
   logic [22:0] multiply_x;
   logic [2:0] multiply_count;
   logic [31:0] multiply_acc;
-  logic [4:0] multiply_digit;
   logic [4:0] multiply_next_digit;
   logic [26:0] multiply_partial;
   logic multiply_done;
@@ -198,7 +206,7 @@ module rqd_tuple (
   assign accept_value = a_req_valid ? a_req_value : b_req_value;
   assign accept_tag = a_req_valid ? a_req_tag : b_req_tag;
 
-  // Next digit, registered ahead of its step
+  // Next digit, multiplied ahead of its step
   always_comb begin
     unique case (multiply_count)
       3'd1: multiply_next_digit = multiply_x[14:10];
@@ -206,8 +214,6 @@ module rqd_tuple (
       default: multiply_next_digit = multiply_x[4:0];
     endcase
   end
-
-  assign multiply_partial = a_multiplier * multiply_digit;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -227,11 +233,11 @@ module rqd_tuple (
       multiply_x <= accept_value;
       multiply_count <= 3'd0;
       multiply_acc <= 32'd0;
-      multiply_digit <= {2'd0, accept_value[22:20]};
+      multiply_partial <= 27'(a_multiplier) * 27'(accept_value[22:20]);
     end
     else if (multiply_count != 3'd5) begin
       multiply_count <= multiply_count + 3'd1;
-      multiply_digit <= (multiply_count == 3'd0) ? multiply_x[19:15] : multiply_next_digit;
+      multiply_partial <= 27'(a_multiplier) * 27'((multiply_count == 3'd0) ? multiply_x[19:15] : multiply_next_digit);
       multiply_acc <= (multiply_acc << 5) + {5'd0, multiply_partial}
                       + ((multiply_count == 3'd4) ? {7'd0, b_addend} : 32'd0);
     end
