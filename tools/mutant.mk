@@ -11,7 +11,7 @@ MUTANT_INPUTS = $(MUTANT_WORK)/in
 MUTANT_THREADS ?= 3
 MUTANT_WALL_S ?= 1800
 MUTANT_RESET_CYCLES ?= 8
-MUTANT_LIBS = $(SLOW_LIBS) $(CLOCK_SLOW_LIBS) $(SRAM_LIBS)
+MUTANT_LIBS = $(SLOW_LIBS) $(LAYOUT_SLOW_LIBS) $(SRAM_LIBS)
 
 # Block under proof: the peeling unit by default, or the whole design (MUTANT_TOP=$(DESIGN)),
 # where the search gave no answer within 2100 s. The unit is proved with peel_start held at 0.

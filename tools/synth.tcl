@@ -24,7 +24,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Gate register enables with the kit's clock gate
-set_clock_gating -cells $::env(CLOCK_GATE_CELL)
+# The output stream's pin registers and the input stream's word registers load on a stream
+# handshake that arrives late in the cycle, so they keep their hold multiplexers.
+set_clock_gating -cells $::env(CLOCK_GATE_CELL) -except $::env(UNGATED_REGISTERS)
 
 # Keep the units apart for the report run only
 if {$unit_report} {
