@@ -7,10 +7,10 @@ set_thread_count $::env(THREADS)
 
 # Read both corners, the SRAMs' typical views in each
 define_corners slow fast
-foreach lib [concat $::env(SLOW_LIBS) $::env(CLOCK_SLOW_LIBS) $::env(SRAM_LIBS)] {
+foreach lib [concat $::env(SLOW_LIBS) $::env(LAYOUT_SLOW_LIBS) $::env(SRAM_LIBS)] {
   read_liberty -corner slow $lib
 }
-foreach lib [concat $::env(FAST_LIBS) $::env(CLOCK_FAST_LIBS) $::env(SRAM_LIBS)] {
+foreach lib [concat $::env(FAST_LIBS) $::env(LAYOUT_FAST_LIBS) $::env(SRAM_LIBS)] {
   read_liberty -corner fast $lib
 }
 

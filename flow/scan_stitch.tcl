@@ -91,6 +91,34 @@ for {set chain 0} {$chain < $clock_chains} {incr chain} {
 }
 set chains($clock_chains) [serpentine $flops(pclk) $column_width]
 
+# End each clk chain on the free flop nearest its scan_out port
+# Functional mode times a scan output from the chain's last flop against half the period, which a
+# flop at the far end of the die misses. The one long hop that this adds is timed in shift mode.
+set ends {}
+for {set chain 0} {$chain < $clock_chains} {incr chain} {
+  set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach item $clk_flops {
+    lassign $item inst x y
+    if {[dict exists $ends [$inst getName]]} {
+      continue
+    }
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict set ends [$best getName] $chain
+  for {set other 0} {$other < $clock_chains} {incr other} {
+    set chains($other) [lsearch -all -inline -not -exact $chains($other) $best]
+  }
+  lappend chains($chain) $best
+}
+
 # Tie-low cells that lose their last load are removed after stitching
 proc drop_if_unloaded {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {

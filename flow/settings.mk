@@ -30,18 +30,23 @@ export FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 # Bar the Q-output flops, which have no scan twin, and the cells that the kit's own flow bars.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL* SDF* ICG*
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+# Registers that load on the streams' late handshakes get no inferred clock gate
+export UNGATED_REGISTERS = u_egress.pin_* u_egress.m_axis_tvalid u_egress.spare_valid u_ingress.beat0_q* u_ingress.beat1_q*
 # Core period in ps of the speed grade that the flow closes against, read by the functional
 # constraints: 833 for the specification's grade, 769 for grade 1300
-export CORE_PERIOD_PS ?= 833
+export CORE_PERIOD_PS ?= 769
 export FUNC_SDC = constraints/func.sdc
 export SHIFT_SDC = constraints/shift.sdc
 
 # Layout
-# The clock tree alone takes SLVT buffers, which keep its insertion delay within the limit
-# on a trunk from the corner. Repair never picks them.
-export CLOCK_SLOW_LIBS = $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
-export CLOCK_FAST_LIBS = $(subst _SS_,_FF_,$(CLOCK_SLOW_LIBS))
-export LAYOUT_DONT_USE = $(DONT_USE_CELLS) *_ASAP7_75t_SL
+# The clock tree takes SLVT buffers, which keep its insertion delay within the limit on a trunk
+# from the corner. Timing repair may swap SLVT logic cells onto critical paths, which the 769 ps
+# grade needs. Flops stay LVT and RVT.
+export LAYOUT_VT = SLVT
+export LAYOUT_SLOW_LIBS = $(foreach group,INVBUF_$(LAYOUT_VT)_SS_nldm_220122 SIMPLE_$(LAYOUT_VT)_SS_nldm_211120 \
+  AO_$(LAYOUT_VT)_SS_nldm_211120 OA_$(LAYOUT_VT)_SS_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
+export LAYOUT_FAST_LIBS = $(subst _SS_,_FF_,$(LAYOUT_SLOW_LIBS))
+export LAYOUT_DONT_USE = $(DONT_USE_CELLS)
 
 # Floorplan
 export CORE_UTILIZATION ?= 0.56

@@ -11,9 +11,9 @@ set_thread_count $::env(THREADS)
 # differs (XOR2, XNOR2 and HAxp5 in RVT), and sign-off loads one corner a session.
 define_corners $report_corners
 if {$report_corners eq "slow"} {
-  set libs [concat $::env(SLOW_LIBS) $::env(CLOCK_SLOW_LIBS) $::env(SRAM_LIBS)]
+  set libs [concat $::env(SLOW_LIBS) $::env(LAYOUT_SLOW_LIBS) $::env(SRAM_LIBS)]
 } else {
-  set libs [concat $::env(FAST_LIBS) $::env(CLOCK_FAST_LIBS) $::env(SRAM_LIBS)]
+  set libs [concat $::env(FAST_LIBS) $::env(LAYOUT_FAST_LIBS) $::env(SRAM_LIBS)]
 }
 foreach lib $libs {
   read_liberty -corner $report_corners $lib

@@ -5,8 +5,8 @@ set views_dir $::env(VIEWS_DIR)
 set design $::env(DESIGN)
 set view $::env(VIEW)
 set_thread_count $::env(THREADS)
-set slow_libs [concat $::env(SLOW_LIBS) $::env(CLOCK_SLOW_LIBS) $::env(SRAM_LIBS)]
-set fast_libs [concat $::env(FAST_LIBS) $::env(CLOCK_FAST_LIBS) $::env(SRAM_LIBS)]
+set slow_libs [concat $::env(SLOW_LIBS) $::env(LAYOUT_SLOW_LIBS) $::env(SRAM_LIBS)]
+set fast_libs [concat $::env(FAST_LIBS) $::env(LAYOUT_FAST_LIBS) $::env(SRAM_LIBS)]
 
 # Read the libraries
 # A timing model reads one corner only: a session with both corners loaded writes the slow

@@ -3,7 +3,7 @@
 # One corner a session, as sign-off times it
 set corner $::env(CORNER)
 set stage $::env(STAGE)
-set libs [expr {$corner eq "slow" ? "$::env(SLOW_LIBS) $::env(CLOCK_SLOW_LIBS)" : "$::env(FAST_LIBS) $::env(CLOCK_FAST_LIBS)"}]
+set libs [expr {$corner eq "slow" ? "$::env(SLOW_LIBS) $::env(LAYOUT_SLOW_LIBS)" : "$::env(FAST_LIBS) $::env(LAYOUT_FAST_LIBS)"}]
 foreach lib [concat $libs $::env(SRAM_LIBS)] {
   read_liberty $lib
 }

@@ -14,8 +14,8 @@ proc source {args} {
 
 # Read the kit and the hand-off views of one corner
 set libs [dict create \
-  ss [concat $::env(SLOW_LIBS) $::env(CLOCK_SLOW_LIBS) $::env(SRAM_LIBS)] \
-  ff [concat $::env(FAST_LIBS) $::env(CLOCK_FAST_LIBS) $::env(SRAM_LIBS)]]
+  ss [concat $::env(SLOW_LIBS) $::env(LAYOUT_SLOW_LIBS) $::env(SRAM_LIBS)] \
+  ff [concat $::env(FAST_LIBS) $::env(LAYOUT_FAST_LIBS) $::env(SRAM_LIBS)]]
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(SRAM_LEFS)] {
   read_lef $lef
 }
