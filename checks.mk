@@ -28,7 +28,7 @@ SIGNOFF_STAGES = CHECK_STAGE=7_1_eco REPORT_STAGE=7_1_eco EQUIV_STAGE=7_1_eco \
 
 CI_STEPS = model-tests signoff-ci route signoff-early signoff-early-1300 check-floorplan check-reports xcheck vt-share equiv
 SIGNOFF_STEPS = rebuild views signoff-whole signoff-whole-1300 check-floorplan check-reports xcheck vt-share equiv scan-shift clock-report \
-  feed-points model-tests unit-tests lockstep build-invariant sram-read-proofs activity power-breakdown
+  feed-points model-tests unit-tests unit-mutants lockstep build-invariant sram-read-proofs activity power-breakdown
 
 # Commands that the build and the checks call, beside the tools of tools/
 PREREQUISITE_COMMANDS = $(SIGNOFF) $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR_TOOL) $(EQUIV_TOOL) openroad klayout \
@@ -36,7 +36,7 @@ PREREQUISITE_COMMANDS = $(SIGNOFF) $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR_
 # The induction proofs of make signoff also need the open proof tools
 PROOF_COMMANDS = sby yosys yices-smt2
 
-.PHONY: prerequisites ci signoff model-tests unit-tests build-invariant sram-read-proofs signoff-ci signoff-early signoff-whole \
+.PHONY: prerequisites ci signoff model-tests unit-tests unit-mutants build-invariant sram-read-proofs signoff-ci signoff-early signoff-whole \
   signoff-early-1300 signoff-whole-1300 rebuild check-reports xcheck vt-share \
   feed-points lockstep
 
@@ -121,6 +121,25 @@ unit-tests:
 	if [ -n "$$failed" ]; then echo "unit-tests: FAIL$$failed"; exit 1; fi; \
 	echo "unit-tests: $(words $(UNIT_BENCHES)) benches pass"
 
+# Unit benches on copies of the RTL with their deliberate mutants, BENCH:PATCH, each of which
+# must fail its bench
+UNIT_MUTANTS = egress:tests/cases/mutants/egress_registered_ready.patch peel:tests/cases/mutants/peel_pending_abort.patch
+unit-mutants:
+	@failed=""; for item in $(UNIT_MUTANTS); do \
+	  bench=$${item%%:*}; patch=$${item#*:}; work=$(abspath $(BUILD_DIR))/unit/mutant_$$bench; \
+	  echo "unit-mutants: $$bench with $$patch"; \
+	  rm -rf $$work && mkdir -p $$work && cp -r rtl $$work/rtl && \
+	  patch -s -d $$work -p1 -F0 -N --no-backup-if-mismatch -i $(abspath .)/$$patch || { failed="$$failed $$patch"; continue; }; \
+	  out_name=$$(echo $$bench | tr a-z A-Z)_OUT; \
+	  if env RTL_DIR=$$work/rtl $$out_name=$$work/out tests/unit/$$bench/run.sh > $$work/run.log 2>&1; then \
+	    echo "unit-mutants: $$bench passed on $$patch, so the bench misses it"; failed="$$failed $$patch"; \
+	  else \
+	    echo "unit-mutants: $$bench fails on $$patch, as it must"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit-mutants: FAIL$$failed"; exit 1; fi; \
+	echo "unit-mutants: all $(words $(UNIT_MUTANTS)) mutants caught"
+
 # Sign-off runs; --only and --early can give at best PARTIAL, and a whole run passes at PASS
 signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/ci; \
@@ -165,19 +184,35 @@ check-reports:
 xcheck:
 	scripts/xcheck --parameter NUM_ENGINES=$(NUM_ENGINES) --work $(CHECKS_DIR)/xcheck -- $(SIMULATE)
 
-# Release 1.1's RTL, taken from commit LOCKSTEP_BASE, beside the current RTL on the bench, with
-# every output port compared from reset: each bench run of design.json, then the seeded runs again
-# with each extra seed. LOCKSTEP_PATCH applies a patch to a copy of the current RTL first.
-LOCKSTEP_BASE ?= d32f7ce
+# Release 1.2's RTL, taken from commit LOCKSTEP_BASE, beside the current RTL on the bench: each bench
+# run of design.json, then the seeded runs again with each extra seed. Every output port is compared
+# in every cycle from reset, except on the interfaces of LOCKSTEP_TRANSFER, whose transfers are
+# compared in order. The bench reads STATUS, CYCLES and irq from the release that finishes later, so
+# that its next access finds both releases done. LOCKSTEP_PATCH applies a patch to a copy of the
+# current RTL first.
+LOCKSTEP_BASE ?= ac3b6e9
 LOCKSTEP_SEEDS ?= 2 3 4
 LOCKSTEP_SEEDED_RUNS ?= small k405 stalls failures resets_midtraffic
 LOCKSTEP_PATCH ?=
+# Interfaces compared by their transfers in order, because the egress acts on a registered ready:
+#   m_axis: under back-pressure its beats may leave in other cycles
+#   irq: DONE may rise earlier or later, so its rises are compared by count and by the decode they come in
+#   apb_after_done: DONE and the results may load earlier or later, so read data is compared per read, less STATUS before DONE and CYCLES
+LOCKSTEP_TRANSFER ?= m_axis irq apb_after_done
+# CYCLES that the current RTL adds, beside release 1.2's count, to each decode that sends its output
+# (SUCCESS). The egress flags the end in the cycle after the last transfer, as release 1.2's does,
+# so it adds none with m_axis_tready held high. Such a decode must read release 1.2's count plus
+# this, and every other decode release 1.2's count. A decode in which an output beat of either
+# release waited on m_axis_tready must read at most release 1.2's count plus this, because the
+# egress frees each result buffer earlier and a back-pressured decode can end earlier.
+LOCKSTEP_CYCLES_ADDED ?= 0
 # The bench's +seed reaches only the draws of its main thread. SIMULATE_SEED, the simulator's own
 # seed option, also gives each extra seed to the draws of its always blocks.
 LOCKSTEP_OPTIONS = $(if $(LOCKSTEP_PATCH),--patch $(LOCKSTEP_PATCH)) $(if $(SIMULATE_SEED),--seed-option='$(SIMULATE_SEED)')
 lockstep:
 	python3 scripts/lockstep.py --base='$(LOCKSTEP_BASE)' --seeds $(LOCKSTEP_SEEDS) --seeded-runs $(LOCKSTEP_SEEDED_RUNS) \
-	  $(strip $(LOCKSTEP_OPTIONS)) --work $(CHECKS_DIR)/lockstep -- $(SIMULATE)
+	  --transfer $(LOCKSTEP_TRANSFER) --cycles-added '$(LOCKSTEP_CYCLES_ADDED)' $(strip $(LOCKSTEP_OPTIONS)) \
+	  --work $(CHECKS_DIR)/lockstep -- $(SIMULATE)
 
 # SLVT share of the cells of the last stage
 vt-share:

@@ -14,6 +14,45 @@ BASE_PREFIX = "base_"
 CURRENT_PREFIX = "current_"
 REPORT_LIMIT = 20
 SUMMARY = re.compile(r"^lockstep: (\d+) port differences in (\d+) settled steps", re.M)
+STREAM_SUMMARY = re.compile(r"^lockstep: transfers of (\w+): (\d+) current, (\d+) base, (\d+) compared, (\d+) differ, "
+                            r"(?:(\d+) cut by a core reset, )?(\d+) unmatched$")
+READ_SUMMARY = re.compile(r"^lockstep: transfers of apb_after_done: (\d+) reads, (\d+) compared, (\d+) differ, "
+                          r"(\d+) STATUS before DONE and (\d+) CYCLES left out$")
+DECODE_SUMMARY = re.compile(r"^lockstep: decodes: (\d+) started, (\d+) with DONE read, (\d+) with CYCLES read after DONE$")
+DONE_LINE = re.compile(r"^lockstep: decode (\d+) DONE read at ([\d.]+) ns, result (\S+), base result (\S+), "
+                       r"beat waiting (\d+) cycles current, (\d+) base, bench follows (current|base)$")
+CYCLES_LINE = re.compile(r"^lockstep: decode (\d+) CYCLES read (\d+) at ([\d.]+) ns: base (\S+), current (\S+)$")
+KNOWN_LINES = [
+    SUMMARY, STREAM_SUMMARY, READ_SUMMARY, DECODE_SUMMARY, DONE_LINE, CYCLES_LINE,
+    re.compile(r"^lockstep: \w+ differs from [\d.]+ to [\d.]+ ns: current \S+, base \S+$"),
+    re.compile(r"^lockstep: \w+ differs in \d+ steps, first at [\d.]+ ns$"),
+    re.compile(r"^lockstep: (m_axis|s_axis) beat \d+ differs at [\d.]+ ns: current .*, base .*$"),
+    re.compile(r"^lockstep: irq rise \d+ differs at [\d.]+ ns: current in decode \S+, base in decode \S+$"),
+    re.compile(r"^lockstep: read of [0-9a-fx]+ at [\d.]+ ns differs: current \S+, base \S+$"),
+    re.compile(r"^lockstep: compared up to [\d.]+ ns$"),
+]
+RESULTS = ["SUCCESS", "PARAMETER", "INACTIVE", "RANK", "LIST", "ABORTED", "DRAINED"]
+
+# Interfaces that can be compared by their transfers, with the outputs that then leave the
+# comparison in every cycle
+INTERFACES = {
+    "m_axis": ["m_axis_tvalid", "m_axis_tdata", "m_axis_tuser", "m_axis_tlast"],
+    "s_axis": ["s_axis_tready"],
+    "irq": ["irq"],
+    "apb_after_done": ["prdata"],
+}
+STREAMS = {
+    "m_axis": ("m_axis_tvalid", "m_axis_tready", ["m_axis_tdata", "m_axis_tuser", "m_axis_tlast"]),
+    "s_axis": ("s_axis_tvalid", "s_axis_tready", ["s_axis_tdata", "s_axis_tuser", "s_axis_tlast"]),
+}
+APB_PORTS = ["clk", "rst_n", "pclk", "presetn", "psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready",
+             "pslverr"]
+# Outputs that the bench takes from the release that finishes later, and the ports that tell which
+FOLLOWED = ["prdata", "irq"]
+FOLLOW_PORTS = ["irq", "m_axis_tvalid", "m_axis_tready", "m_axis_tlast"]
+CTRL_WORD = 0x004 >> 2
+STATUS_WORD = 0x008 >> 2
+CYCLES_WORD = 0x054 >> 2
 DECLARATION = re.compile(r"^\s*(?:module|package|interface|program)\s+(?:automatic\s+|static\s+)?(\w+)", re.M)
 PORT = re.compile(r"^(input|output|inout)\s+(?:(?:logic|wire|reg)\s+)?(signed\s+)?(\[[^\]]+\]\s*)?(\w+)$")
 PARAMETER = re.compile(r"^parameter\s+(?:\w+\s+)?(?:\[[^\]]+\]\s*)?(\w+)\s*=\s*(.+)$", re.S)
@@ -161,9 +200,325 @@ def declaration(direction, signed, width, name):
     return " ".join(word for word in (direction, "logic", signed, width, name) if word)
 
 
-def write_wrapper(path, top, parameters, base_parameters, ports, base_label):
-    """Top with the design's name that runs both releases and compares every output"""
+def bits(width, name):
+    """Width of a port from its range"""
+    if not width:
+        return 1
+    found = re.fullmatch(r"\[(\d+):(\d+)\]", width)
+    if not found:
+        fail(f"the range of port {name} is not numeric: {width}")
+    return abs(int(found.group(1)) - int(found.group(2))) + 1
+
+
+def stream_lines(name, ports):
+    """Beats of one stream in both releases, matched in order"""
+    valid, ready, fields = STREAMS[name]
+    outputs = {port[3] for port in ports if port[0] == "output"}
+    widths = {port[3]: bits(port[2], port[3]) for port in ports if port[3] in fields}
+    total = sum(widths[field] for field in fields)
+    current_beats = f"beats_{name}_current"
+    base_beats = f"beats_{name}_base"
+
+    def seen_by_base(signal):
+        return f"{signal}_base" if signal in outputs else signal
+
+    def seen_by_current(signal):
+        return f"{signal}_current" if signal in outputs else signal
+
+    # Fields of a queued beat, from its top bit down
+    slices = []
+    top = total - 1
+    for field in fields:
+        slices.append((field.split("_")[-1], top, top - widths[field] + 1))
+        top -= widths[field]
+    shown = " ".join(f"{label} %h" for label, _, _ in slices)
+
+    def fields_of(beat):
+        return ", ".join(f"{beat}[{high}:{low}]" for _, high, low in slices)
+
+    def fire(base):
+        side = seen_by_base if base else seen_by_current
+        return f"{side(valid)} === 1'b1 && {side(ready)} === 1'b1"
+
+    def packed(base):
+        side = seen_by_base if base else seen_by_current
+        return "{" + ", ".join(side(field) for field in fields) + "}"
+
+    return [
+        f"  // Beats of {name}, matched in order",
+        f"  logic [{total - 1}:0] {current_beats} [$];",
+        f"  logic [{total - 1}:0] {base_beats} [$];",
+        f"  longint {name}_current_count = 0;",
+        f"  longint {name}_base_count = 0;",
+        f"  longint {name}_compared = 0;",
+        f"  longint {name}_differ = 0;",
+        f"  longint {name}_cut = 0;",
+        "",
+        f"  task automatic match_{name}();",
+        f"    logic [{total - 1}:0] current;",
+        f"    logic [{total - 1}:0] base;",
+        f"    while ({current_beats}.size() != 0 && {base_beats}.size() != 0) begin",
+        f"      current = {current_beats}.pop_front();",
+        f"      base = {base_beats}.pop_front();",
+        "      if (current !== base) begin",
+        f"        if ({name}_differ < {REPORT_LIMIT}) begin",
+        f"          $display(\"lockstep: {name} beat %0d differs at %0.3f ns: current {shown}, base {shown}\",",
+        f"                   {name}_compared, $realtime, {fields_of('current')},",
+        f"                   {fields_of('base')});",
+        "        end",
+        f"        {name}_differ++;",
+        "      end",
+        f"      {name}_compared++;",
+        "    end",
+        "  endtask",
+        "",
+        "  always @(posedge clk) begin",
+        f"    if ({fire(False)}) begin",
+        f"      {current_beats}.push_back({packed(False)});",
+        f"      {name}_current_count++;",
+        "    end",
+        f"    if ({fire(True)}) begin",
+        f"      {base_beats}.push_back({packed(True)});",
+        f"      {name}_base_count++;",
+        "    end",
+        f"    match_{name}();",
+        "  end",
+        "",
+        "  // Drop the beats that only one release sent before a core reset, which ends the stream",
+        "  always @(negedge rst_n) begin",
+        f"    {name}_cut += {current_beats}.size() + {base_beats}.size();",
+        f"    {current_beats}.delete();",
+        f"    {base_beats}.delete();",
+        "  end",
+        "",
+    ], [
+        f"    $display(\"lockstep: transfers of {name}: %0d current, %0d base, %0d compared, %0d differ, "
+        f"%0d cut by a core reset, %0d unmatched\",",
+        f"             {name}_current_count, {name}_base_count, {name}_compared, {name}_differ, {name}_cut,",
+        f"             {current_beats}.size() + {base_beats}.size());",
+        f"    transfer_faults += {name}_differ + {current_beats}.size() + {base_beats}.size();",
+    ]
+
+
+def irq_lines():
+    """Rises of irq in both releases, each with its decode, matched in order"""
+    return [
+        "  // Rises of irq, each with the decode that it came in, matched in order",
+        "  longint irq_rises_current [$];",
+        "  longint irq_rises_base [$];",
+        "  longint irq_current_count = 0;",
+        "  longint irq_base_count = 0;",
+        "  longint irq_compared = 0;",
+        "  longint irq_differ = 0;",
+        "  bit irq_high = 1'b0;",
+        "  bit irq_high_base = 1'b0;",
+        "",
+        "  task automatic match_irq();",
+        "    longint current;",
+        "    longint base;",
+        "    while (irq_rises_current.size() != 0 && irq_rises_base.size() != 0) begin",
+        "      current = irq_rises_current.pop_front();",
+        "      base = irq_rises_base.pop_front();",
+        "      if (current != base) begin",
+        f"        if (irq_differ < {REPORT_LIMIT}) begin",
+        "          $display(\"lockstep: irq rise %0d differs at %0.3f ns: current in decode %0d, base in decode %0d\",",
+        "                   irq_compared, $realtime, current, base);",
+        "        end",
+        "        irq_differ++;",
+        "      end",
+        "      irq_compared++;",
+        "    end",
+        "  endtask",
+        "",
+        "  always @(irq_current) begin",
+        "    if (irq_current === 1'b1 && !irq_high) begin",
+        "      irq_rises_current.push_back(decodes_started);",
+        "      irq_current_count++;",
+        "    end",
+        "    irq_high = irq_current === 1'b1;",
+        "    match_irq();",
+        "  end",
+        "",
+        "  always @(irq_base) begin",
+        "    if (irq_base === 1'b1 && !irq_high_base) begin",
+        "      irq_rises_base.push_back(decodes_started);",
+        "      irq_base_count++;",
+        "    end",
+        "    irq_high_base = irq_base === 1'b1;",
+        "    match_irq();",
+        "  end",
+        "",
+    ], [
+        "    $display(\"lockstep: transfers of irq: %0d current, %0d base, %0d compared, %0d differ, %0d unmatched\",",
+        "             irq_current_count, irq_base_count, irq_compared, irq_differ,",
+        "             irq_rises_current.size() + irq_rises_base.size());",
+        "    transfer_faults += irq_differ + irq_rises_current.size() + irq_rises_base.size();",
+    ]
+
+
+def apb_lines(compare_reads):
+    """Decodes as APB shows them, the release that the bench follows, back-pressure and CYCLES of
+    each decode, and the read data compared per read"""
+    lines = [
+        "  // Decodes and reads on APB",
+        "  // A decode opens with a START or DRAIN write that completes without pslverr. Its DONE is",
+        "  // read at the first STATUS read that shows the bench DONE, and a presetn takes the result",
+        "  // away again.",
+        "  longint decodes_started = 0;",
+        "  longint decodes_done = 0;",
+        "  longint decodes_counted = 0;",
+        "  bit waiting_done = 1'b0;",
+        "  bit done_read = 1'b0;",
+        "  longint cycles_reads = 0;",
+        "  longint reads = 0;",
+        "  longint reads_compared = 0;",
+        "  longint reads_differ = 0;",
+        "  longint status_left_out = 0;",
+        "  longint cycles_left_out = 0;",
+        "",
+        "  // Release that the bench follows",
+        "  // The bench acts on the DONE that it reads, so it must see the release that finishes later.",
+        "  // Otherwise its DONE_CLEAR and next START reach the other release before that one is done.",
+        "  // It follows the base from the cycle in which the current release sent a last beat that the",
+        "  // base has not, or from a STATUS read with DONE in the current release only, up to the next",
+        "  // START or DRAIN. STATUS shows DONE only once both releases have it. CYCLES comes from the",
+        "  // release followed at the last DONE, so that the bench's own bounds and hold checks see one",
+        "  // release.",
+        "  bit late_base = 1'b0;",
+        "  bit cycles_base = 1'b0;",
+        "  bit follow_base;",
+        "  longint lasts_current = 0;",
+        "  longint lasts_base = 0;",
+        f"  wire status_address = pwrite === 1'b0 && paddr[11:2] == 10'd{STATUS_WORD};",
+        f"  wire cycles_address = pwrite === 1'b0 && paddr[11:2] == 10'd{CYCLES_WORD};",
+        "",
+        "  always_comb begin",
+        "    follow_base = late_base;",
+        "    if (status_address && prdata_current[1] === 1'b1 && prdata_base[1] !== 1'b1) begin",
+        "      follow_base = 1'b1;",
+        "    end",
+        "    else if (status_address && prdata_base[1] === 1'b1 && prdata_current[1] !== 1'b1) begin",
+        "      follow_base = 1'b0;",
+        "    end",
+        "  end",
+        "",
+        "  assign prdata = (cycles_address ? cycles_base : follow_base) ? prdata_base : prdata_current;",
+        "  assign irq = late_base ? irq_base : irq_current;",
+        "",
+        "  // Note which release sent its last beat later",
+        "  always @(posedge clk) begin",
+        "    if (m_axis_tvalid_current === 1'b1 && m_axis_tready === 1'b1 && m_axis_tlast_current === 1'b1) begin",
+        "      lasts_current++;",
+        "    end",
+        "    if (m_axis_tvalid_base === 1'b1 && m_axis_tready === 1'b1 && m_axis_tlast_base === 1'b1) begin",
+        "      lasts_base++;",
+        "    end",
+        "    if (lasts_current > lasts_base) begin",
+        "      late_base <= 1'b1;",
+        "    end",
+        "    else if (lasts_base > lasts_current) begin",
+        "      late_base <= 1'b0;",
+        "    end",
+        "  end",
+        "",
+        "  // Drop a last beat that only one release sent before a core reset",
+        "  always @(negedge rst_n) begin",
+        "    lasts_current = lasts_current > lasts_base ? lasts_current : lasts_base;",
+        "    lasts_base = lasts_current;",
+        "  end",
+        "",
+        "  // Count the cycles of each decode in which a release's beat waits on m_axis_tready",
+        "  longint stalled_current = 0;",
+        "  longint stalled_base = 0;",
+        "",
+        "  always @(posedge clk) begin",
+        "    stalled_current += m_axis_tvalid_current === 1'b1 && m_axis_tready !== 1'b1;",
+        "    stalled_base += m_axis_tvalid_base === 1'b1 && m_axis_tready !== 1'b1;",
+        "  end",
+        "",
+        "  always @(negedge presetn) begin",
+        "    done_read = 1'b0;",
+        "  end",
+        "",
+        "  always @(posedge pclk) begin",
+        "    if (psel === 1'b1 && penable === 1'b1 && pready === 1'b1) begin",
+        "      if (pwrite === 1'b1) begin",
+        f"        if (paddr[11:2] == 10'd{CTRL_WORD} && (pwdata[0] ^ pwdata[1]) === 1'b1 && pslverr === 1'b0) begin",
+        "          decodes_started++;",
+        "          waiting_done = 1'b1;",
+        "          done_read = 1'b0;",
+        "          cycles_reads = 0;",
+        "          stalled_current = 0;",
+        "          stalled_base = 0;",
+        "          late_base <= 1'b0;",
+        "        end",
+        "      end",
+        "      else begin",
+        "        reads++;",
+        "        if (status_address && prdata_current[1] !== prdata_base[1]) begin",
+        "          late_base <= follow_base;",
+        "        end",
+        f"        if (paddr[11:2] == 10'd{CYCLES_WORD}) begin",
+        "          cycles_left_out++;",
+        "          if (done_read) begin",
+        "            cycles_reads++;",
+        "            decodes_counted += cycles_reads == 1;",
+        "            $display(\"lockstep: decode %0d CYCLES read %0d at %0.3f ns: base %0d, current %0d\", decodes_started,",
+        "                     cycles_reads, $realtime, prdata_base, prdata_current);",
+        "          end",
+        "        end",
+        f"        else if (paddr[11:2] == 10'd{STATUS_WORD} && waiting_done && prdata[1] !== 1'b1) begin",
+        "          status_left_out++;",
+        "        end",
+        "        else begin",
+        f"          if (paddr[11:2] == 10'd{STATUS_WORD} && waiting_done) begin",
+        "            waiting_done = 1'b0;",
+        "            done_read = 1'b1;",
+        "            decodes_done++;",
+        "            cycles_base <= follow_base;",
+        "            $display(\"lockstep: decode %0d DONE read at %0.3f ns, result %0d, base result %0d, beat waiting "
+        "%0d cycles current, %0d base, bench follows %s\", decodes_started, $realtime,",
+        "                     prdata_current[6:4], prdata_base[6:4], stalled_current, stalled_base,",
+        "                     follow_base ? \"base\" : \"current\");",
+        "          end",
+    ]
+    if compare_reads:
+        lines += [
+            "          reads_compared++;",
+            "          if (prdata_current !== prdata_base) begin",
+            f"            if (reads_differ < {REPORT_LIMIT}) begin",
+            "              $display(\"lockstep: read of %h at %0.3f ns differs: current %h, base %h\", paddr, $realtime,",
+            "                       prdata_current, prdata_base);",
+            "            end",
+            "            reads_differ++;",
+            "          end",
+        ]
+    lines += [
+        "        end",
+        "      end",
+        "    end",
+        "  end",
+        "",
+    ]
+    summary = [
+        "    $display(\"lockstep: decodes: %0d started, %0d with DONE read, %0d with CYCLES read after DONE\",",
+        "             decodes_started, decodes_done, decodes_counted);",
+    ]
+    if compare_reads:
+        summary += [
+            "    $display(\"lockstep: transfers of apb_after_done: %0d reads, %0d compared, %0d differ, "
+            "%0d STATUS before DONE and %0d CYCLES left out\",",
+            "             reads, reads_compared, reads_differ, status_left_out, cycles_left_out);",
+            "    transfer_faults += reads_differ;",
+        ]
+    return lines, summary
+
+
+def write_wrapper(path, top, parameters, base_parameters, ports, base_label, transfers):
+    """Top with the design's name that runs both releases and compares their outputs"""
     outputs = [port for port in ports if port[0] == "output"]
+    moved = {name for interface in transfers for name in INTERFACES[interface]}
+    compared = [port for port in outputs if port[3] not in moved]
     base_names = {name for name, _, _ in base_parameters}
     lines = [f"// Lockstep of release {base_label} and the current RTL, written by scripts/lockstep.py", ""]
     if parameters:
@@ -175,9 +530,10 @@ def write_wrapper(path, top, parameters, base_parameters, ports, base_label):
     lines.append(",\n".join(f"  {declaration(*port)}" for port in ports))
     lines += [");", ""]
 
-    # Outputs of the base release
-    lines.append("  // Outputs of the base release")
+    # Outputs of both releases
+    lines.append("  // Outputs of both releases")
     for direction, signed, width, name in outputs:
+        lines.append(f"  {declaration('', signed, width, name + '_current')};")
         lines.append(f"  {declaration('', signed, width, name + '_base')};")
     lines.append("")
 
@@ -188,15 +544,34 @@ def write_wrapper(path, top, parameters, base_parameters, ports, base_label):
                        for direction, _, _, name in ports]
         return [head, ",\n".join(connections), "  );", ""]
 
-    lines.append("  // Current release, which drives the ports")
-    lines += instance(CURRENT_PREFIX + top, "u_current", "", {name for name, _, _ in parameters})
+    lines.append("  // Current release, which drives the ports but prdata and irq")
+    lines += instance(CURRENT_PREFIX + top, "u_current", "_current", {name for name, _, _ in parameters})
+    for direction, signed, width, name in outputs:
+        if name not in FOLLOWED:
+            lines.append(f"  assign {name} = {name}_current;")
+    lines.append("")
     lines.append("  // Base release on the same inputs")
     lines += instance(BASE_PREFIX + top, "u_base", "_base", base_names)
 
+    # Transfers
+    lines.append("  longint transfer_faults = 0;")
+    lines.append("")
+    apb, summaries = apb_lines("apb_after_done" in transfers)
+    lines += apb
+    for interface in transfers:
+        if interface in STREAMS:
+            monitor, summary = stream_lines(interface, ports)
+        elif interface == "irq":
+            monitor, summary = irq_lines()
+        else:
+            continue
+        lines += monitor
+        summaries += summary
+
     # Settled values
-    count = len(outputs)
+    count = len(compared)
     lines.append("  // Values of both releases at the end of the last time step that changed one")
-    for direction, signed, width, name in outputs:
+    for direction, signed, width, name in compared:
         lines.append(f"  {declaration('', signed, width, 'held_' + name)};")
         lines.append(f"  {declaration('', signed, width, 'held_' + name + '_base')};")
     lines += [
@@ -204,12 +579,12 @@ def write_wrapper(path, top, parameters, base_parameters, ports, base_label):
         "  longint steps = 0;",
         "  longint differences = 0;",
         "  longint intervals = 0;",
-        f"  longint port_differences [{count}];",
-        f"  realtime first_difference [{count}];",
-        f"  bit open [{count}];",
-        f"  realtime open_since [{count}];",
-        f"  string open_current [{count}];",
-        f"  string open_base [{count}];",
+        f"  longint port_differences [{max(count, 1)}];",
+        f"  realtime first_difference [{max(count, 1)}];",
+        f"  bit open [{max(count, 1)}];",
+        f"  realtime open_since [{max(count, 1)}];",
+        f"  string open_current [{max(count, 1)}];",
+        f"  string open_base [{max(count, 1)}];",
         "",
         "  // Print a difference once it ends or its values change",
         "  task automatic close_difference(input int index, input string name, input realtime end_time);",
@@ -244,7 +619,7 @@ def write_wrapper(path, top, parameters, base_parameters, ports, base_label):
         "  task automatic compare_held();",
         "    steps++;",
     ]
-    for index, (direction, signed, width, name) in enumerate(outputs):
+    for index, (direction, signed, width, name) in enumerate(compared):
         lines += [
             f"    if (held_{name} !== held_{name}_base) begin",
             f"      note_difference({index}, \"{name}\", $sformatf(\"%h\", held_{name}), $sformatf(\"%h\", held_{name}_base));",
@@ -262,7 +637,8 @@ def write_wrapper(path, top, parameters, base_parameters, ports, base_label):
         "  // change wakes this block again. The first wake-up of the next step compares them, so a",
         "  // glitch within one time step is not a difference, and one that lasts 1 ps is.",
     ]
-    events = ["clk", "pclk"] + [name for _, _, _, name in outputs] + [f"{name}_base" for _, _, _, name in outputs]
+    events = ["clk", "pclk"] + [f"{name}_current" for _, _, _, name in compared]
+    events += [f"{name}_base" for _, _, _, name in compared]
     lines.append("  always @(" + " or ".join(events) + ") begin")
     lines += [
         "    if ($realtime != held_since) begin",
@@ -270,8 +646,8 @@ def write_wrapper(path, top, parameters, base_parameters, ports, base_label):
         "      held_since = $realtime;",
         "    end",
     ]
-    for direction, signed, width, name in outputs:
-        lines.append(f"    held_{name} = {name};")
+    for direction, signed, width, name in compared:
+        lines.append(f"    held_{name} = {name}_current;")
         lines.append(f"    held_{name}_base = {name}_base;")
     lines += ["  end", ""]
 
@@ -280,7 +656,7 @@ def write_wrapper(path, top, parameters, base_parameters, ports, base_label):
         "  final begin",
         "    compare_held();",
     ]
-    for index, (direction, signed, width, name) in enumerate(outputs):
+    for index, (direction, signed, width, name) in enumerate(compared):
         lines += [
             f"    close_difference({index}, \"{name}\", $realtime);",
             f"    if (port_differences[{index}] != 0) begin",
@@ -291,8 +667,11 @@ def write_wrapper(path, top, parameters, base_parameters, ports, base_label):
     lines += [
         f"    $display(\"lockstep: %0d port differences in %0d settled steps, %0d intervals, {count} outputs compared\",",
         "             differences, steps, intervals);",
+    ]
+    lines += summaries
+    lines += [
         "    $display(\"lockstep: compared up to %0.3f ns\", $realtime);",
-        "    if (differences != 0) begin",
+        "    if (differences != 0 || transfer_faults != 0) begin",
         "      $error(\"lockstep: the releases differ at the ports\");",
         "    end",
         "  end",
@@ -372,14 +751,35 @@ def prepare(args, design, work):
     if any(port[0] == "inout" for port in ports):
         fail(f"{top} has inout ports, which the lockstep can't drive from both releases")
     names = {port[3] for port in ports}
-    if any(f"{name}_base" in names or f"held_{name}" in names for name in outputs):
+    if any(f"{name}_base" in names or f"{name}_current" in names or f"held_{name}" in names for name in outputs):
         fail(f"a port of {top} takes a name of the wrapper's own signals")
-    log(f"{len(ports)} ports equal in both releases, {len(outputs)} outputs compared: {' '.join(outputs)}")
+
+    # Ports of the interfaces compared by transfers, and of the decodes on APB
+    needed = set(APB_PORTS + FOLLOW_PORTS)
+    for interface in args.transfer:
+        needed.update(INTERFACES[interface])
+        if interface in STREAMS:
+            valid, ready, fields = STREAMS[interface]
+            needed.update([valid, ready] + fields)
+    missing = sorted(needed - names)
+    if missing:
+        fail(f"{top} has no port {', '.join(missing)}, which the transfers and decodes are taken from")
+    widths = {port[3]: port[2] for port in ports}
+    if widths["paddr"] != "[11:0]" or bits(widths["prdata"], "prdata") != 32:
+        fail(f"paddr of {top} is not [11:0] or prdata not 32 bits wide, as the register map has them")
+    moved = {name for interface in args.transfer for name in INTERFACES[interface]}
+    exact = [name for name in outputs if name not in moved]
+    log(f"{len(ports)} ports equal in both releases, {len(exact)} outputs compared in every cycle: {' '.join(exact)}")
+    for interface in args.transfer:
+        log(f"{interface} compared by its transfers in order, in place of {' '.join(INTERFACES[interface])} "
+            f"in every cycle")
+    if not args.transfer:
+        log("no interface compared by its transfers")
 
     # Sources and file list
     rtl = write_copy(os.path.join(work, "base"), base) + write_copy(os.path.join(work, "current"), current)
     wrapper = os.path.join(work, f"{top}_lockstep.sv")
-    write_wrapper(wrapper, top, parameters, base_parameters, ports, base_commit[:7])
+    write_wrapper(wrapper, top, parameters, base_parameters, ports, base_commit[:7], args.transfer)
     models = sorted(os.path.join(args.models, name) for name in os.listdir(args.models) if name.endswith(".v"))
     if not models:
         fail(f"no models in {args.models}")
@@ -395,10 +795,82 @@ def prepare(args, design, work):
     return file_list, bench["top"]
 
 
-def judge(output, returncode, timed_out):
+def number(text):
+    return int(text) if re.fullmatch(r"\d+", text) else None
+
+
+def decode_table(output, cycles_added):
+    """Each decode's CYCLES in both releases, from its reads after DONE, its class, and the decodes
+    whose difference breaks the rule of their class"""
+    decodes = {}
+    for line in output.splitlines():
+        found = DONE_LINE.match(line)
+        if found:
+            decode = decodes.setdefault(int(found.group(1)), {"reads": []})
+            decode["result"] = number(found.group(3))
+            decode["waiting"] = int(found.group(5)) + int(found.group(6))
+            decode["follows"] = found.group(7)
+            continue
+        found = CYCLES_LINE.match(line)
+        if found:
+            decode = decodes.setdefault(int(found.group(1)), {"reads": []})
+            decode["reads"].append((number(found.group(4)), number(found.group(5))))
+    started = [DECODE_SUMMARY.match(line) for line in output.splitlines() if DECODE_SUMMARY.match(line)]
+    count = int(started[-1].group(1)) if started else max(decodes, default=0)
+
+    rows = []
+    wrong = []
+    classes = {"held": 0, "back-pressured": 0}
+    for index in range(1, count + 1):
+        decode = decodes.get(index, {"reads": []})
+        result = decode.get("result")
+        name = RESULTS[result] if result is not None and result < len(RESULTS) else "-"
+        if "result" not in decode:
+            rows.append((index, "no DONE read", "-", "-", "-", "-", "-", "-"))
+            continue
+        kind = "back-pressured" if decode["waiting"] else "held"
+        classes[kind] += 1
+        added = cycles_added if result == 0 else 0
+        expected = f"<= {cycles_added}" if kind == "back-pressured" else str(added)
+        if not decode["reads"]:
+            rows.append((index, name, kind, "-", "-", "-", expected, decode["follows"]))
+            continue
+
+        # A back-pressured decode may end earlier than the base plus the cycles added, never later
+        differences = set()
+        for base, current in decode["reads"]:
+            differences.add(None if base is None or current is None else current - base)
+        base, current = decode["reads"][0]
+        difference = "?" if None in differences else (str(current - base) if len(differences) == 1 else "varies")
+        rows.append((index, name, kind, "-" if base is None else base, "-" if current is None else current, difference,
+                     expected, decode["follows"]))
+        if len(differences) != 1 or None in differences:
+            wrong.append(index)
+        elif kind == "back-pressured" and differences.pop() > cycles_added:
+            wrong.append(index)
+        elif kind == "held" and differences != {added}:
+            wrong.append(index)
+    return rows, wrong, classes
+
+
+def print_table(rows, out):
+    lines = [f"{'decode':>8} {'result':<12} {'class':<14} {'base':>10} {'current':>10} {'difference':>10} "
+             f"{'expected':>8} {'follows':<8}"]
+    lines += [f"{index:>8} {name:<12} {kind:<14} {base:>10} {current:>10} {difference:>10} {expected:>8} {follows:<8}"
+              for index, name, kind, base, current, difference, expected, follows in rows]
+    for line in lines:
+        print(f"    {line}", flush=True)
+        out.write(f"    {line}\n")
+
+
+def judge(output, returncode, timed_out, transfers, wrong, classes):
     """Verdict of one run from its log"""
     if timed_out:
         return False, "timed out"
+    lines = [line for line in output.splitlines() if line.startswith("lockstep:")]
+    unparsed = [line for line in lines if not any(pattern.match(line) for pattern in KNOWN_LINES)]
+    if unparsed:
+        return False, f"unparsed line from the simulation: {unparsed[0]}"
     summaries = SUMMARY.findall(output)
     passes = len(re.findall(r"^BENCH PASS\b", output, re.M))
     fails = len(re.findall(r"^BENCH FAIL\b", output, re.M))
@@ -408,9 +880,37 @@ def judge(output, returncode, timed_out):
     text = f"{differences} port differences in {steps} steps"
     if steps == 0:
         return False, f"{text}, no step compared"
+
+    # Transfers, one summary for each interface
+    faults = 0
+    for interface in transfers:
+        pattern = READ_SUMMARY if interface == "apb_after_done" else STREAM_SUMMARY
+        found = [pattern.match(line) for line in lines]
+        found = [match for match in found if match and (interface == "apb_after_done" or match.group(1) == interface)]
+        if len(found) != 1:
+            return False, f"{text}, {len(found)} summaries of {interface}, simulator exit {returncode}"
+        if interface == "apb_after_done":
+            reads, compared, differ = (int(value) for value in found[0].groups()[:3])
+            text += f", {compared} of {reads} reads compared, {differ} differ"
+            faults += differ
+        else:
+            compared, differ, cut, unmatched = (int(value or 0) for value in found[0].groups()[3:])
+            text += f", {interface} {compared} compared, {differ} differ"
+            text += f", {cut} cut by a core reset" if cut else ""
+            text += f", {unmatched} unmatched" if unmatched else ""
+            faults += differ + unmatched
+    decodes = [DECODE_SUMMARY.match(line) for line in lines if DECODE_SUMMARY.match(line)]
+    if len(decodes) != 1:
+        return False, f"{text}, {len(decodes)} decode summaries, simulator exit {returncode}"
+    text += f", CYCLES of {decodes[0].group(3)} of {decodes[0].group(1)} decodes"
+    text += f" ({classes['held']} held, {classes['back-pressured']} back-pressured)"
+    if wrong:
+        shown = " ".join(map(str, wrong[:8])) + (" ..." if len(wrong) > 8 else "")
+        text += f", CYCLES difference not as expected in {len(wrong)} decodes ({shown})"
+
     if fails or passes != 1:
         return False, f"{text}, bench did not pass, simulator exit {returncode}"
-    if differences != 0 or returncode != 0:
+    if differences != 0 or faults != 0 or wrong or returncode != 0:
         return False, f"{text}, bench passes, simulator exit {returncode}"
     return True, text
 
@@ -425,6 +925,10 @@ def main():
     parser.add_argument("--only", nargs="*", default=[], help="run only these tests")
     parser.add_argument("--patch", help="patch -p1 to apply to a copy of the current RTL")
     parser.add_argument("--seed-option", help="the simulator's own seed option, given each extra seed as well")
+    parser.add_argument("--transfer", nargs="*", required=True, choices=sorted(INTERFACES),
+                        help="interfaces compared by their transfers in order rather than in every cycle")
+    parser.add_argument("--cycles-added", type=int, required=True,
+                        help="CYCLES that the current RTL adds to each decode with output, beside the base release's")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for one run")
     parser.add_argument("--work", default="build/checks/lockstep")
     parser.add_argument("simulator", nargs=argparse.REMAINDER, help="-- and the simulator command")
@@ -443,6 +947,8 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     for name in ("base", "current", "patched", "runs"):
         shutil.rmtree(os.path.join(args.work, name), ignore_errors=True)
+    if os.path.exists(os.path.join(args.work, "cycles.txt")):
+        os.remove(os.path.join(args.work, "cycles.txt"))
     file_list, bench_top = prepare(args, design, args.work)
 
     # Runs of design.json, then the extra seeds
@@ -460,8 +966,12 @@ def main():
         fail("no run to make")
     log(f"{len(runs)} runs: the {len(tests)} of design.json, and seeds {' '.join(map(str, args.seeds)) or 'none'} "
         f"of {' '.join(args.seeded_runs) or 'no run'}")
+    log(f"CYCLES after DONE must read the base release's count plus {args.cycles_added} in each SUCCESS decode "
+        f"and the base release's count in every other decode, or at most the base release's count plus "
+        f"{args.cycles_added} in a decode whose output beat waited on m_axis_tready in either release")
 
     os.makedirs(os.path.join(args.work, "runs"))
+    tables = open(os.path.join(args.work, "cycles.txt"), "w")
     results = []
     for number, (test, seed) in enumerate(runs, 1):
         name = test if seed is None else f"{test}_seed{seed}"
@@ -482,21 +992,29 @@ def main():
         path = os.path.join(args.work, "runs", f"{name}.log")
         with open(path, "w") as out:
             out.write(output)
-        passed, text = judge(output, returncode, timed_out)
+        rows, wrong, classes = decode_table(output, args.cycles_added)
+        passed, text = judge(output, returncode, timed_out, args.transfer, wrong, classes)
         results.append((name, passed))
         log(f"[{number}/{len(runs)}] {label}: {'pass' if passed else 'FAIL'}, {text}, {seconds:.1f} s")
+        tables.write(f"{label}: {'pass' if passed else 'FAIL'}, {classes['held']} held and "
+                     f"{classes['back-pressured']} back-pressured decodes\n")
+        print_table(rows, tables)
         if not passed:
             lines = output.splitlines()
-            differences = [line for line in lines if re.match(r"lockstep: \w+ differs from", line)]
-            totals = [line for line in lines if line.startswith("lockstep:") and line not in differences]
+            differences = [line for line in lines if re.match(r"lockstep: (\w+ differs from|\w+ beat \d+ differs|"
+                                                              r"irq rise \d+ differs|read of \w+ at)", line)]
+            totals = [line for line in lines if line.startswith("lockstep:") and line not in differences
+                      and not DONE_LINE.match(line) and not CYCLES_LINE.match(line)]
             errors = [line for line in lines if "ERROR" in line or "rror:" in line]
             verdicts = [line for line in lines if line.startswith("BENCH")]
             for line in differences[:6] + totals + errors[:6] + verdicts:
                 print(f"  {line}", flush=True)
             log(f"log in {path}")
 
+    tables.close()
     failed = [name for name, passed in results if not passed]
-    log(f"{len(runs)} runs in {time.time() - started:.0f} s")
+    log(f"{len(runs)} runs in {time.time() - started:.0f} s, CYCLES of each decode in "
+        f"{os.path.join(args.work, 'cycles.txt')}")
     if failed:
         log(f"FAIL in {', '.join(failed)}")
     print(f"lockstep: {len(results) - len(failed)} passed, {len(failed)} failed", flush=True)
