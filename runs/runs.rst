@@ -362,6 +362,18 @@ engine and engine to bank give the worst setup slack of those register groups.
      - 13,834
      - +355.7
      - +242.1
+   * - 24
+     - ac3b6e9 (release 1.2), at 769 ps
+     - 2
+     - global route, trial of grade 1300
+     - -79.8
+     - -3.24
+     - +10.6
+     - 0, 0
+     - not routed
+     - 14,129
+     - +271.0
+     - +136.0
 
 The SRAMs add 47,312 um2 in every run. Rows marked 1.1 are release 1.1's ECO on the layout of
 release 1.0 in the same run, whose figures are those of the ECO's repair stage. Up to run 10 the routed figures are those of the router's
@@ -504,4 +516,4 @@ Records: ``01_first_placement.rst``, ``02_engine_count.rst``, ``03_first_route.r
 ``07_second_signoff.rst``, ``09_power_mesh.rst``, ``10_timing_correlation.rst``,
 ``11_rail_end_stacks.rst``, ``14_clean_signoff.rst``, ``15_release_signoff.rst``, ``16_clock_trunk_trials.rst``,
 ``17_release_signoff.rst``, ``18_eco_trials.rst``, ``19_release_signoff.rst``,
-``20_release_signoff.rst``, ``21_baseline_signoff.rst``, ``22_sram_clock_gates.rst``, ``23_release_signoff.rst``.
+``20_release_signoff.rst``, ``21_baseline_signoff.rst``, ``22_sram_clock_gates.rst``, ``23_release_signoff.rst``, ``24_grade_1300_trial.rst``.
