@@ -28,7 +28,7 @@ SIGNOFF_STAGES = CHECK_STAGE=7_1_eco REPORT_STAGE=7_1_eco EQUIV_STAGE=7_1_eco \
 
 CI_STEPS = model-tests signoff-ci route signoff-early signoff-early-1300 check-floorplan check-reports xcheck vt-share equiv
 SIGNOFF_STEPS = rebuild views signoff-whole signoff-whole-1300 check-floorplan check-reports xcheck vt-share equiv scan-shift clock-report \
-  feed-points model-tests unit-tests unit-mutants lockstep build-invariant sram-read-proofs activity power-breakdown
+  feed-points model-tests unit-tests unit-mutants lockstep build-invariant sram-read-proofs register-proofs activity power-breakdown
 
 # Commands that the build and the checks call, beside the tools of tools/
 PREREQUISITE_COMMANDS = $(SIGNOFF) $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR_TOOL) $(EQUIV_TOOL) openroad klayout \
@@ -36,7 +36,7 @@ PREREQUISITE_COMMANDS = $(SIGNOFF) $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR_
 # The induction proofs of make signoff also need the open proof tools
 PROOF_COMMANDS = sby yosys yices-smt2
 
-.PHONY: prerequisites ci signoff model-tests unit-tests unit-mutants build-invariant sram-read-proofs signoff-ci signoff-early signoff-whole \
+.PHONY: prerequisites ci signoff model-tests unit-tests unit-mutants build-invariant sram-read-proofs register-proofs signoff-ci signoff-early signoff-whole \
   signoff-early-1300 signoff-whole-1300 rebuild check-reports xcheck vt-share \
   feed-points lockstep
 
@@ -109,6 +109,38 @@ sram-read-proofs:
 	done; \
 	if [ -n "$$failed" ]; then echo "sram-read-proofs: FAIL$$failed, logs in $(SRAM_READ_DIR)"; exit 1; fi; \
 	echo "sram-read-proofs: all $(words $(SRAM_READ_PROOFS)) proofs pass"
+
+# Registers that the next release adds, by induction on copies of the RTL, release 1.2's RTL from
+# git (commit REGISTER_BASE) and tests/formal: the tuple generator and the control equal release
+# 1.2's units at every output in every cycle after reset, and the egress's output stage sends each
+# beat it takes once, in order and stable under back-pressure. Only a pass (exit 0) of every proof
+# passes, and an unknown or a time-out counts as undecided. REGISTER_PATCH=FILE runs the proofs on
+# the current RTL with that patch applied.
+REGISTER_BASE ?= ac3b6e9
+REGISTER_PROOFS = tuple ctrl egress
+REGISTER_DIR = $(BUILD_DIR)/formal/register
+REGISTER_PATCH ?=
+register-proofs:
+	@rm -rf $(REGISTER_DIR)
+	@mkdir -p $(REGISTER_DIR)/tests $(REGISTER_DIR)/base
+	@cp -r rtl $(REGISTER_DIR)/rtl
+	@cp -r tests/formal $(REGISTER_DIR)/tests/formal
+	git archive -o $(REGISTER_DIR)/base.tar $(REGISTER_BASE) rtl && tar -xf $(REGISTER_DIR)/base.tar -C $(REGISTER_DIR)/base
+	sed -i 's/^module rqd_tuple\b/module rqd_tuple_base/' $(REGISTER_DIR)/base/rtl/rqd_tuple.sv
+	sed -i 's/^module rqd_ctrl\b/module rqd_ctrl_base/' $(REGISTER_DIR)/base/rtl/rqd_ctrl.sv
+	$(if $(REGISTER_PATCH),patch -d $(REGISTER_DIR) -p1 -F0 -N --no-backup-if-mismatch -s -i $(abspath $(REGISTER_PATCH)))
+	@failed=""; for proof in $(REGISTER_PROOFS); do \
+	  echo "register-proofs: $$proof running"; \
+	  start=$$(date +%s); \
+	  (cd $(REGISTER_DIR)/tests/formal && sby -f -d ../../$$proof register.sby $$proof) > $(REGISTER_DIR)/$$proof.log 2>&1; \
+	  status=$$?; \
+	  grep -E 'summary: +failed assertion|DONE' $(REGISTER_DIR)/$$proof.log | sed 's/^/  /'; \
+	  case $$status in 0) result=PASS;; 4|8) result=UNDECIDED;; *) result=FAIL;; esac; \
+	  [ $$status -eq 0 ] || failed="$$failed $$proof"; \
+	  echo "register-proofs: $$proof $$result (sby exit $$status) in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "register-proofs: FAIL$$failed, logs in $(REGISTER_DIR)"; exit 1; fi; \
+	echo "register-proofs: all $(words $(REGISTER_PROOFS)) proofs pass"
 
 # Unit benches of the RTL, each run by its own script
 UNIT_BENCHES = $(sort $(wildcard tests/unit/*/run*.sh))

@@ -29,6 +29,7 @@
     "rtl/rqd_bank.sv",
     "rtl/rqd_ctrl.sv",
     "rtl/rqd_apb_regs.sv",
+    "rtl/rqd_core_glue.sv",
     "rtl/rq_decoder.sv"
   ],
   "inc": [],

@@ -220,15 +220,6 @@ module rq_decoder #(
     .drain_start(drain_start)
   );
 
-  // Phase selects
-  logic peel_phase;
-  logic dense_phase;
-  logic output_phase;
-
-  assign peel_phase = phase == PHASE_PEEL;
-  assign dense_phase = (phase == PHASE_HDPC) | (phase == PHASE_DENSE) | (phase == PHASE_BACKSUB);
-  assign output_phase = phase == PHASE_OUTPUT;
-
   // Ingress
   logic ingress_tready;
   logic store_write_valid;
@@ -490,9 +481,6 @@ module rq_decoder #(
     .fail_code(dense_fail_code)
   );
 
-  assign fail_valid = peel_fail_valid | dense_fail_valid;
-  assign fail_code = peel_fail_valid ? peel_fail_code : dense_fail_code;
-
   // Egress
   logic egress_cr1_valid;
   logic egress_cr1_write;
@@ -545,46 +533,62 @@ module rq_decoder #(
   // Close the output port from the core reset's assertion until its synchronized release
   assign m_axis_tvalid = egress_tvalid & ~reset;
 
-  // Table port: the dense eliminator in its phases, the egress in the output phase
-  assign table_cr0_valid = dense_phase & dense_cr0_valid;
-  assign table_cr0_write = dense_cr0_write;
-  assign table_cr0_address = dense_cr0_address;
-  assign table_cr0_write_data = dense_cr0_write_data;
-  assign table_cr1_valid = (dense_phase & dense_cr1_valid) | (output_phase & egress_cr1_valid);
-  assign table_cr1_write = output_phase ? egress_cr1_write : dense_cr1_write;
-  assign table_cr1_address = output_phase ? egress_cr1_address : dense_cr1_address;
-  assign table_cr1_write_data = output_phase ? egress_cr1_write_data : dense_cr1_write_data;
-  assign table_bi_valid = dense_phase & dense_bi_valid;
-  assign table_bi_write = dense_bi_write;
-  assign table_bi_row = dense_bi_row;
-  assign table_bi_write_data = dense_bi_write_data;
-
-  // Operation streams: the peeling unit in PEEL, the dense eliminator in its phases, the egress
-  // in OUTPUT
+  // Select the units by phase
   logic [NUM_PAIRS-1:0] op_valid;
   logic [NUM_PAIRS-1:0] op_ready;
   term_t op_term [NUM_PAIRS];
 
-  always_comb begin
-    for (int s = 0; s < NUM_PAIRS; s++) begin
-      if (peel_phase) begin
-        op_valid[s] = (s == 0) & peel_op_valid;
-        op_term[s] = peel_op_term;
-      end
-      else if (output_phase) begin
-        op_valid[s] = egress_op_valid[s];
-        op_term[s] = egress_op_term[s];
-      end
-      else begin
-        op_valid[s] = dense_phase & dense_op_valid[s];
-        op_term[s] = dense_op_term[s];
-      end
-    end
-  end
-
-  assign peel_op_ready = peel_phase & op_ready[0];
-  assign dense_op_ready = dense_phase ? op_ready : '0;
-  assign egress_op_ready = output_phase ? op_ready : '0;
+  rqd_core_glue #(
+    .NUM_ENGINES(NUM_ENGINES)
+  ) u_glue (
+    .phase(phase),
+    .peel_fail_valid(peel_fail_valid),
+    .peel_fail_code(peel_fail_code),
+    .dense_fail_valid(dense_fail_valid),
+    .dense_fail_code(dense_fail_code),
+    .fail_valid(fail_valid),
+    .fail_code(fail_code),
+    .dense_cr0_valid(dense_cr0_valid),
+    .dense_cr0_write(dense_cr0_write),
+    .dense_cr0_address(dense_cr0_address),
+    .dense_cr0_write_data(dense_cr0_write_data),
+    .dense_cr1_valid(dense_cr1_valid),
+    .dense_cr1_write(dense_cr1_write),
+    .dense_cr1_address(dense_cr1_address),
+    .dense_cr1_write_data(dense_cr1_write_data),
+    .dense_bi_valid(dense_bi_valid),
+    .dense_bi_write(dense_bi_write),
+    .dense_bi_row(dense_bi_row),
+    .dense_bi_write_data(dense_bi_write_data),
+    .egress_cr1_valid(egress_cr1_valid),
+    .egress_cr1_write(egress_cr1_write),
+    .egress_cr1_address(egress_cr1_address),
+    .egress_cr1_write_data(egress_cr1_write_data),
+    .table_cr0_valid(table_cr0_valid),
+    .table_cr0_write(table_cr0_write),
+    .table_cr0_address(table_cr0_address),
+    .table_cr0_write_data(table_cr0_write_data),
+    .table_cr1_valid(table_cr1_valid),
+    .table_cr1_write(table_cr1_write),
+    .table_cr1_address(table_cr1_address),
+    .table_cr1_write_data(table_cr1_write_data),
+    .table_bi_valid(table_bi_valid),
+    .table_bi_write(table_bi_write),
+    .table_bi_row(table_bi_row),
+    .table_bi_write_data(table_bi_write_data),
+    .peel_op_valid(peel_op_valid),
+    .peel_op_ready(peel_op_ready),
+    .peel_op_term(peel_op_term),
+    .dense_op_valid(dense_op_valid),
+    .dense_op_ready(dense_op_ready),
+    .dense_op_term(dense_op_term),
+    .egress_op_valid(egress_op_valid),
+    .egress_op_ready(egress_op_ready),
+    .egress_op_term(egress_op_term),
+    .op_valid(op_valid),
+    .op_ready(op_ready),
+    .op_term(op_term)
+  );
 
   // Symbol side
   logic [7:0] bank_enable;

@@ -1,9 +1,10 @@
 // Peeling unit's and dense eliminator's SRAM reads
 
-// The two units run together under their control, wired as the top wires them, because the DM
-// read word goes from the dense eliminator's macros straight into the peeling unit's registers.
-// The build invariants of rqd_peel_ctrl come along as lemmas. The outputs of every other unit
-// are free inputs, gated by phase as the top gates them.
+// The two units run together under their control, because the DM read word goes from the dense
+// eliminator's macros straight into the peeling unit's registers. They are joined by the top's own
+// rqd_core_glue, which gates the table port and the operation streams by phase. The build
+// invariants of rqd_peel_ctrl come along as lemmas. The outputs of every other unit are free
+// inputs.
 module rqd_core_read
   import rqd_pkg::*;
 (
@@ -69,6 +70,11 @@ module rqd_core_read
   input  logic [38:0] egress_cr1_write_data,
   output logic [38:0] table_cr1_read_data,
 
+  // Egress operation streams
+  input  logic [1:0] egress_op_valid,
+  output logic [1:0] egress_op_ready,
+  input  term_t egress_op_term [2],
+
   // Operation streams
   output logic [1:0] op_valid,
   input  logic [1:0] op_ready,
@@ -87,9 +93,6 @@ module rqd_core_read
   logic hdpc_start;
   logic dense_start;
   logic backsub_start;
-  logic peel_phase;
-  logic dense_phase;
-  logic output_phase;
   logic fail_valid;
   logic [2:0] fail_code;
   logic build_done;
@@ -146,10 +149,6 @@ module rqd_core_read
   term_t dense_op_term [2];
   logic dense_fail_valid;
   logic [2:0] dense_fail_code;
-
-  assign peel_phase = phase == PHASE_PEEL;
-  assign dense_phase = phase == PHASE_HDPC || phase == PHASE_DENSE || phase == PHASE_BACKSUB;
-  assign output_phase = phase == PHASE_OUTPUT;
 
   rqd_peel_ctrl u_core (
     .clk(clk),
@@ -297,40 +296,57 @@ module rqd_core_read
     .fail_code(dense_fail_code)
   );
 
-  // Failures of both units
-  assign fail_valid = peel_fail_valid | dense_fail_valid;
-  assign fail_code = peel_fail_valid ? peel_fail_code : dense_fail_code;
-
-  // Table port: the dense eliminator in its phases, the egress in the output phase
-  assign table_cr0_valid = dense_phase & dense_cr0_valid;
-  assign table_cr0_write = dense_cr0_write;
-  assign table_cr0_address = dense_cr0_address;
-  assign table_cr0_write_data = dense_cr0_write_data;
-  assign table_cr1_valid = (dense_phase & dense_cr1_valid) | (output_phase & egress_cr1_valid);
-  assign table_cr1_write = output_phase ? egress_cr1_write : dense_cr1_write;
-  assign table_cr1_address = output_phase ? egress_cr1_address : dense_cr1_address;
-  assign table_cr1_write_data = output_phase ? egress_cr1_write_data : dense_cr1_write_data;
-  assign table_bi_valid = dense_phase & dense_bi_valid;
-  assign table_bi_write = dense_bi_write;
-  assign table_bi_row = dense_bi_row;
-  assign table_bi_write_data = dense_bi_write_data;
-
-  // Operation streams: the peeling unit in PEEL, the dense eliminator in its phases
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      if (peel_phase) begin
-        op_valid[s] = (s == 0) & peel_op_valid;
-        op_term[s] = peel_op_term;
-      end
-      else begin
-        op_valid[s] = dense_phase & dense_op_valid[s];
-        op_term[s] = dense_op_term[s];
-      end
-    end
-  end
-
-  assign peel_op_ready = peel_phase & op_ready[0];
-  assign dense_op_ready = dense_phase ? op_ready : '0;
+  rqd_core_glue #(
+    .NUM_ENGINES(4)
+  ) u_glue (
+    .phase(phase),
+    .peel_fail_valid(peel_fail_valid),
+    .peel_fail_code(peel_fail_code),
+    .dense_fail_valid(dense_fail_valid),
+    .dense_fail_code(dense_fail_code),
+    .fail_valid(fail_valid),
+    .fail_code(fail_code),
+    .dense_cr0_valid(dense_cr0_valid),
+    .dense_cr0_write(dense_cr0_write),
+    .dense_cr0_address(dense_cr0_address),
+    .dense_cr0_write_data(dense_cr0_write_data),
+    .dense_cr1_valid(dense_cr1_valid),
+    .dense_cr1_write(dense_cr1_write),
+    .dense_cr1_address(dense_cr1_address),
+    .dense_cr1_write_data(dense_cr1_write_data),
+    .dense_bi_valid(dense_bi_valid),
+    .dense_bi_write(dense_bi_write),
+    .dense_bi_row(dense_bi_row),
+    .dense_bi_write_data(dense_bi_write_data),
+    .egress_cr1_valid(egress_cr1_valid),
+    .egress_cr1_write(egress_cr1_write),
+    .egress_cr1_address(egress_cr1_address),
+    .egress_cr1_write_data(egress_cr1_write_data),
+    .table_cr0_valid(table_cr0_valid),
+    .table_cr0_write(table_cr0_write),
+    .table_cr0_address(table_cr0_address),
+    .table_cr0_write_data(table_cr0_write_data),
+    .table_cr1_valid(table_cr1_valid),
+    .table_cr1_write(table_cr1_write),
+    .table_cr1_address(table_cr1_address),
+    .table_cr1_write_data(table_cr1_write_data),
+    .table_bi_valid(table_bi_valid),
+    .table_bi_write(table_bi_write),
+    .table_bi_row(table_bi_row),
+    .table_bi_write_data(table_bi_write_data),
+    .peel_op_valid(peel_op_valid),
+    .peel_op_ready(peel_op_ready),
+    .peel_op_term(peel_op_term),
+    .dense_op_valid(dense_op_valid),
+    .dense_op_ready(dense_op_ready),
+    .dense_op_term(dense_op_term),
+    .egress_op_valid(egress_op_valid),
+    .egress_op_ready(egress_op_ready),
+    .egress_op_term(egress_op_term),
+    .op_valid(op_valid),
+    .op_ready(op_ready),
+    .op_term(op_term)
+  );
 
   // Pipeline registers
   // Stage B loads the read word into the addend by the kind of the operation there, valid or
@@ -401,7 +417,7 @@ module rqd_core_read
 
   // Each run done only once it is idle, up to the control's next phase
   assign holds[17] = !(hdpc_done || dense_done || backsub_done) || u_dense.run == 3'd0;
-  assign holds[18] = !(dense_phase && u_core.u_ctrl.unit_seen) || u_dense.run == 3'd0;
+  assign holds[18] = !(u_glue.dense_phase && u_core.u_ctrl.unit_seen) || u_dense.run == 3'd0;
 
   // Every issued read of the Gauss-Jordan pipeline and of a back-substitution lookup reaches its
   // macro, unless an abort drops it
