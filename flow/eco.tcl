@@ -26,6 +26,11 @@ puts [format "before the ECO: setup %.1f ps, hold %.1f ps" $setup_before $hold_b
 # The margins are those of sign-off, so that only real misses get new cells.
 remove_fillers
 global_route -start_incremental
+
+# Repair slew on the routed wires first, scan enable's tree included
+# Routing detours left the scan enable's branches to the bank gates and a few chain hops over the
+# 320 ps slew limit. The enable is held by case analysis here, so its nets need -case_ports.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -case_ports
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement

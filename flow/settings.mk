@@ -124,6 +124,8 @@ export HOLD_MARGIN ?= 10
 # The routed repair leaves 5 ps of setup, because the SRAM clock gates' enables, which meet the
 # gates' setup at the SRAM branch's early arrival, are otherwise repaired to within 0.4 ps.
 export ECO_SETUP_MARGIN ?= 5
+# Share of each slew limit, in percent, that the routed repair keeps in hand
+export ECO_SLEW_MARGIN ?= 10
 export ECO_HOLD_MARGIN ?= 0
 
 # Routing
