@@ -81,17 +81,7 @@ proc serpentine {stripe column_width} {
   return $order
 }
 
-# Split the clk flops into equal stripes from west to east
-set column_width [expr {8 * [$block getDbUnitsPerMicron]}]
-set clk_flops [lsort -integer -index 1 $flops(clk)]
-set count [llength $clk_flops]
-for {set chain 0} {$chain < $clock_chains} {incr chain} {
-  set stripe [lrange $clk_flops [expr {$chain * $count / $clock_chains}] [expr {($chain + 1) * $count / $clock_chains - 1}]]
-  set chains($chain) [serpentine $stripe $column_width]
-}
-set chains($clock_chains) [serpentine $flops(pclk) $column_width]
-
-# End each clk chain on the free flop nearest its scan_out port
+# Take each clk chain's last flop first: the free flop nearest its scan_out port
 # Functional mode times a scan output from the chain's last flop against half the period, which a
 # flop at the far end of the die misses. The one long hop that this adds is timed in shift mode.
 set ends {}
@@ -101,9 +91,9 @@ for {set chain 0} {$chain < $clock_chains} {incr chain} {
   set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
-  foreach item $clk_flops {
+  foreach item $flops(clk) {
     lassign $item inst x y
-    if {[dict exists $ends [$inst getName]]} {
+    if {[dict exists $ends $inst]} {
       continue
     }
     set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
@@ -112,12 +102,27 @@ for {set chain 0} {$chain < $clock_chains} {incr chain} {
       set best_distance $distance
     }
   }
-  dict set ends [$best getName] $chain
-  for {set other 0} {$other < $clock_chains} {incr other} {
-    set chains($other) [lsearch -all -inline -not -exact $chains($other) $best]
-  }
-  lappend chains($chain) $best
+  dict set ends $best $chain
 }
+
+# Split the other clk flops into equal stripes from west to east, and end each on its flop
+set column_width [expr {8 * [$block getDbUnitsPerMicron]}]
+set others {}
+foreach item $flops(clk) {
+  if {![dict exists $ends [lindex $item 0]]} {
+    lappend others $item
+  }
+}
+set clk_flops [lsort -integer -index 1 $others]
+set count [llength $clk_flops]
+dict for {inst chain} $ends {
+  set last($chain) $inst
+}
+for {set chain 0} {$chain < $clock_chains} {incr chain} {
+  set stripe [lrange $clk_flops [expr {$chain * $count / $clock_chains}] [expr {($chain + 1) * $count / $clock_chains - 1}]]
+  set chains($chain) [concat [serpentine $stripe $column_width] [list $last($chain)]]
+}
+set chains($clock_chains) [serpentine $flops(pclk) $column_width]
 
 # Tie-low cells that lose their last load are removed after stitching
 proc drop_if_unloaded {net} {
