@@ -118,6 +118,16 @@ Ports
 Both streams follow AXI4-Stream. A beat moves in a cycle where TVALID and TREADY are both high.
 The block never lowers ``m_axis_tvalid`` or changes the beat before it is taken.
 
+The output beat is held in registers at the pins. ``m_axis_tready`` reaches only
+``m_axis_tvalid``, a spare entry's valid flag and the hold multiplexers of the pin registers, so
+it may arrive as late as its budget at either speed grade. With ``m_axis_tready`` held high,
+every beat leaves at the same edge as in release 1.2. While it is low, the block keeps one more
+beat in the spare entry and frees a sub-symbol's result buffer as soon as the sub-symbol's second
+beat is in the pins or the spare entry. Under back-pressure a decode therefore ends no later than
+in release 1.2, and often earlier. After the last beat, ``m_axis_tdata``, ``m_axis_tuser`` and
+``m_axis_tlast`` keep that beat's values, also through a core reset, where release 1.2's data
+register took a new word.
+
 Registers
 ---------
 

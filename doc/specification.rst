@@ -233,6 +233,10 @@ Units
      - ``rqd_egress``
      - re-encode chains in ESI order, output stream
      -
+   * - Core glue
+     - ``rqd_core_glue``
+     - phase decode, merged failures, table port gating, operation stream selects
+     -
 
 The phases run in order: check, init, receive, peel, HDPC, dense, back-substitution, output.
 Each unit signals the end of its phase, and the control starts the next phase only once the
@@ -481,12 +485,20 @@ Clocking and resets
      - ``shift``
    * - ``clk``
      - ``clk``
-     - 0.833 ns
+     - 0.833 ns, 0.769 ns in speed grade 1300
      - 10 ns
    * - ``pclk``
      - ``pclk``
      - 5 ns
      - 10 ns
+
+One layout serves two speed grades. The specification's grade runs ``clk`` at 1.2 GHz and is
+signed off by the configuration ``rq_decoder``, and grade 1300 runs it at 1.3 GHz and is signed off
+by ``rq_decoder_1300``. Every other limit is the same in both, and the port budgets stay in ps.
+The functional constraints take the core period from ``CORE_PERIOD_PS``, which each
+configuration's mode ``func`` sets, and the flow closes the layout at 769 ps. The bounds written
+as one core period (the reset inputs, the synchronizer inputs and the configuration registers)
+take the grade's period.
 
 The two clocks are asynchronous in mode ``func``. Every crossing is a two-stage synchronizer or
 data qualified by one, and is bounded by a maximum delay. Mode ``func`` holds ``test_mode`` and
