@@ -46,7 +46,7 @@ include tools/flow.mk
 # Run the flow through detailed routing by default
 .DEFAULT_GOAL := route
 
-.PHONY: synth units floorplan place cts groute route fill eco gds picture clean-flow check-floorplan scan-shift clock-report grid-report sram-cuts run FORCE
+.PHONY: synth units floorplan place cts groute route fill eco gds picture clean-flow check-floorplan scan-shift clock-report grid-report sram-cuts run port-paths FORCE
 
 synth: $(NETLIST)
 
@@ -257,5 +257,17 @@ clean-flow:
 # Run a scratch layout script with the flow's settings: make run SCRIPT=file
 run:
 	$(call run_layout,$(SCRIPT),scratch)
+
+# Setup paths from one input port to each of its endpoints in the final layout, on the wires that
+# the whole sign-off of grade 1300 extracted at SS (PATHS_SPEF= estimates them from the placement).
+# It fails where the port reaches a clock gate's enable.
+PATHS_PORT ?= m_axis_tready
+PATHS_SPEF ?= $(BUILD_DIR)/signoff/$(DESIGN)_1300/parasitics/SS.spef
+PATHS_DEF ?= $(FLOW_DIR)/7_1_eco.def
+port-paths:
+	@test -z "$(PATHS_SPEF)" || test -f $(PATHS_SPEF) || (echo "port-paths: $(PATHS_SPEF) is missing"; exit 1)
+	export PATHS_PORT=$(PATHS_PORT) PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$(PATHS_SPEF); \
+	  $(call run_layout,scripts/port_paths.tcl,port_paths)
+	grep "^port_paths:" $(FLOW_DIR)/logs/port_paths.log | tee $(FLOW_DIR)/reports/port_paths_$(PATHS_PORT).txt | tail -4
 include checks.mk
 include views.mk

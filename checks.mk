@@ -27,7 +27,7 @@ SIGNOFF_STAGES = CHECK_STAGE=7_1_eco REPORT_STAGE=7_1_eco EQUIV_STAGE=7_1_eco \
   SCAN_NETLIST=$(FLOW_DIR)/7_1_eco.v CLOCK_STAGE=7_1_eco CLOCK_PARASITICS=extracted
 
 CI_STEPS = model-tests signoff-ci route signoff-early signoff-early-1300 check-floorplan check-reports xcheck vt-share equiv
-SIGNOFF_STEPS = rebuild views signoff-whole signoff-whole-1300 check-floorplan check-reports xcheck vt-share equiv scan-shift clock-report \
+SIGNOFF_STEPS = rebuild views signoff-whole signoff-whole-1300 port-paths check-floorplan check-reports xcheck vt-share equiv scan-shift clock-report \
   feed-points model-tests unit-tests unit-mutants lockstep build-invariant sram-read-proofs register-proofs activity power-breakdown
 
 # Commands that the build and the checks call, beside the tools of tools/
