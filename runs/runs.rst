@@ -374,6 +374,18 @@ engine and engine to bank give the worst setup slack of those register groups.
      - 14,129
      - +271.0
      - +136.0
+   * - 25
+     - de385ce (grade 1300), at 769 ps
+     - 2
+     - ECO stage, flow's extracted timing
+     - +10.2
+     - 0.0
+     - +9.3
+     - 0, 0
+     - 0
+     - 14,203
+     - +208.9
+     - +192.8
 
 The SRAMs add 47,312 um2 in every run. Rows marked 1.1 are release 1.1's ECO on the layout of
 release 1.0 in the same run, whose figures are those of the ECO's repair stage. Up to run 10 the routed figures are those of the router's
@@ -516,4 +528,4 @@ Records: ``01_first_placement.rst``, ``02_engine_count.rst``, ``03_first_route.r
 ``07_second_signoff.rst``, ``09_power_mesh.rst``, ``10_timing_correlation.rst``,
 ``11_rail_end_stacks.rst``, ``14_clean_signoff.rst``, ``15_release_signoff.rst``, ``16_clock_trunk_trials.rst``,
 ``17_release_signoff.rst``, ``18_eco_trials.rst``, ``19_release_signoff.rst``,
-``20_release_signoff.rst``, ``21_baseline_signoff.rst``, ``22_sram_clock_gates.rst``, ``23_release_signoff.rst``, ``24_grade_1300_trial.rst``.
+``20_release_signoff.rst``, ``21_baseline_signoff.rst``, ``22_sram_clock_gates.rst``, ``23_release_signoff.rst``, ``24_grade_1300_trial.rst``, ``25_grade_1300_closure.rst``.
