@@ -4,7 +4,7 @@ export VIEWS_DIR = $(BUILD_DIR)/views
 export VIEWS_PHYSICAL_CELLS = TAPCELL_* FILLER* DECAP*
 VIEWS_STAGE = $(FLOW_DIR)/7_1_eco
 VIEWS_CORNERS = ss ff
-VIEWS_MODES = func shift
+VIEWS_MODES = func 1300_func shift
 VIEWS_LAYOUT_KEY = $(KEY_DIR)/7_1_eco.key
 # A second set of views takes its own key names, flow folder and stage
 VIEWS_KEY_PREFIX ?=
@@ -35,16 +35,19 @@ pin-table: $(VIEWS_DIR)/$(DESIGN)_func.sdc
 	python3 scripts/check_views.py --design $(DESIGN) --def $(VIEWS_STAGE).def \
 	  --sdc func=$(VIEWS_DIR)/$(DESIGN)_func.sdc --write-pin-table $(PIN_TABLE)
 
-# Constraints of each mode with the port budgets resolved on the routed design
+# Constraints of each mode with the port budgets resolved on the routed design, and the functional
+# constraints once for each speed grade, with its core period written in
 define handoff_sdc_rule
 $(VIEWS_DIR)/$(DESIGN)_$(1).sdc: $(call content_key,$(VIEWS_KEY_PREFIX)views_sdc_$(1),$(2) flow/views.tcl $(VIEWS_LAYOUT_KEY)) \
   | $(VIEWS_STAGE).odb
-	export VIEW=$(1); $(call run_layout,flow/views.tcl,views_$(1),$(VIEWS_DIR)) \
+	export VIEW=$(1) CORE_PERIOD_PS=$(3); $(call run_layout,flow/views.tcl,views_$(1),$(VIEWS_DIR)) \
 	  || (tail -20 $(VIEWS_DIR)/logs/views_$(1).log; exit 1)
 	grep "^views:" $(VIEWS_DIR)/logs/views_$(1).log
+	! grep -n "env(" $$@
 endef
-$(eval $(call handoff_sdc_rule,func,$(FUNC_SDC)))
-$(eval $(call handoff_sdc_rule,shift,$(SHIFT_SDC)))
+$(eval $(call handoff_sdc_rule,func,$(FUNC_SDC),$(SPEC_PERIOD_PS)))
+$(eval $(call handoff_sdc_rule,1300_func,$(FUNC_SDC),$(GRADE_1300_PERIOD_PS)))
+$(eval $(call handoff_sdc_rule,shift,$(SHIFT_SDC),$(CORE_PERIOD_PS)))
 
 # Take the driving cells out of the functional constraints
 $(VIEWS_DIR)/func_views.sdc: $(call content_key,$(VIEWS_KEY_PREFIX)views_func_sdc,$(KEY_DIR)/$(VIEWS_KEY_PREFIX)views_sdc_func.key) \

@@ -35,6 +35,8 @@ export UNGATED_REGISTERS = u_egress.pin_* u_egress.m_axis_tvalid u_egress.spare_
 # Core period in ps of the speed grade that the flow closes against, read by the functional
 # constraints: 833 for the specification's grade, 769 for grade 1300
 export CORE_PERIOD_PS ?= 769
+SPEC_PERIOD_PS = 833
+GRADE_1300_PERIOD_PS = 769
 export FUNC_SDC = constraints/func.sdc
 export SHIFT_SDC = constraints/shift.sdc
 

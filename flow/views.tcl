@@ -15,7 +15,7 @@ set fast_libs [concat $::env(FAST_LIBS) $::env(LAYOUT_FAST_LIBS) $::env(SRAM_LIB
 # both corners, as in sign-off.
 switch $view {
   abstract {}
-  func - shift {
+  func - 1300_func - shift {
     define_corners slow fast
     foreach lib $slow_libs {
       read_liberty -corner slow $lib
@@ -89,14 +89,14 @@ if {$view eq "abstract"} {
   puts "views: wrote the router's abstract"
   write_verilog -remove_cells $::env(VIEWS_PHYSICAL_CELLS) $views_dir/$design.v
   puts "views: wrote $design.v"
-} elseif {$view in {func shift}} {
+} elseif {$view in {func 1300_func shift}} {
   # Time the routed wires at both corners
   foreach corner {slow fast} {
     read_spef -corner $corner $flow_spef
   }
 
   # Place the port budgets as the constraints do
-  set source_sdc $::env([string toupper $view]_SDC)
+  set source_sdc $::env([string toupper [lindex [split $view _] end]]_SDC)
   set ::clock_tree_built 1
   read_sdc $source_sdc
   set_propagated_clock [all_clocks]
@@ -127,6 +127,7 @@ if {$view eq "abstract"} {
 
   # Write the constraints without the sign-off's procedure
   set handoff [open $views_dir/${design}_$view.sdc w]
+  set numbers {}
   foreach line $lines {
     if {[regexp {^source .*sdc\.tcl$} $line]} {
       puts $handoff [join $notes "\n"]
@@ -137,6 +138,16 @@ if {$view eq "abstract"} {
     }
     dict for {variable resolved} $words {
       set line [string map [list "{*}\$$variable" $resolved] $line]
+    }
+    set line [string map [list "\$::env(CORE_PERIOD_PS)" $::env(CORE_PERIOD_PS)] $line]
+
+    # Write numbers in place of the constraints' numeric variables, such as the core period
+    foreach variable $numbers {
+      set line [regsub -all "\\\$$variable\\M" $line [set ::$variable]]
+    }
+    if {[regexp {^set (\w+) } $line -> variable] && [info exists ::$variable]
+        && [string is double -strict [set ::$variable]]} {
+      lappend numbers $variable
     }
     puts $handoff $line
     if {[string match "# rq_decoder *" $line]} {

@@ -27,7 +27,7 @@ link_design $design
 read_spef $views_dir/${design}_$corner.spef
 puts "read_handoff: $mode at $corner, views read"
 
-if {$mode in {func shift}} {
+if {$mode in {func 1300_func shift}} {
   # Read the constraints and look for endpoints that no clock times
   puts "read_handoff: reading ${design}_$mode.sdc"
   read_sdc $views_dir/${design}_$mode.sdc
