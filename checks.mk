@@ -28,7 +28,7 @@ SIGNOFF_STAGES = CHECK_STAGE=7_1_eco REPORT_STAGE=7_1_eco EQUIV_STAGE=7_1_eco \
 
 CI_STEPS = model-tests signoff-ci route signoff-early signoff-early-1300 check-floorplan check-reports xcheck vt-share equiv
 SIGNOFF_STEPS = rebuild views signoff-whole signoff-whole-1300 port-paths check-floorplan check-reports xcheck vt-share equiv scan-shift clock-report \
-  feed-points model-tests unit-tests unit-mutants lockstep build-invariant sram-read-proofs register-proofs activity power-breakdown
+  feed-points model-tests unit-tests unit-mutants lockstep build-invariant sram-read-proofs register-proofs activity power-breakdown power-breakdown-1300
 
 # Commands that the build and the checks call, beside the tools of tools/
 PREREQUISITE_COMMANDS = $(SIGNOFF) $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR_TOOL) $(EQUIV_TOOL) openroad klayout \
@@ -260,7 +260,7 @@ feed-points: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	done
 
 # Activity and power
-.PHONY: activity power-breakdown
+.PHONY: activity power-breakdown power-breakdown-1300
 
 # Clock, read and write counts of each SRAM and the work cycles of each unit in the workload run on
 # the RTL, or on the RTL of ACTIVITY_COMMIT
@@ -275,7 +275,13 @@ activity:
 POWER_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN)
 POWER_NETLIST ?= $(FLOW_DIR)/7_1_eco.v
 POWER_ACTIVITY ?= $(BUILD_DIR)/activity/counts.json
+POWER_OUT ?= $(CHECKS_DIR)/power_breakdown.rst
 power-breakdown:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/power_breakdown.py --power-dir $(POWER_DIR) --activity $(POWER_ACTIVITY) \
-	  --netlist $(POWER_NETLIST) --lef $(CELL_LEFS) $(SRAM_LEFS) --out $(CHECKS_DIR)/power_breakdown.rst
+	  --netlist $(POWER_NETLIST) --lef $(CELL_LEFS) $(SRAM_LEFS) --out $(POWER_OUT)
+
+# The same for grade 1300's power check
+power-breakdown-1300:
+	$(MAKE) --no-print-directory power-breakdown POWER_DIR=$(BUILD_DIR)/signoff/$(GRADE_1300) \
+	  POWER_OUT=$(CHECKS_DIR)/power_breakdown_1300.rst
