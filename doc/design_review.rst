@@ -395,3 +395,58 @@ and supply grid that lowers the workload power, was reviewed before the work (P1
      - Stated. Their sign-off record is run 20, and each is rebuilt from its own commit.
      - the README's release table and the release notes
      - closed, stated in both
+
+Release 1.3: speed grade 1300
+-----------------------------
+
+The plan of release 1.3, one layout closed at 769 ps and signed off at 769 and 833 ps, was
+reviewed before the work (S1 and S2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - A registered ``m_axis_tready`` breaks the stream or keeps the path. The handshake fed the
+       enable of the egress data gate, +20.57 ps at 833 ps and about -43 ps at 769 ps. Acting on
+       a registered TREADY sends the beat taken at one edge again at the next, and a register
+       slice that still loads its pin register on the live TREADY gets an inferred gate, whose
+       enable has about 210 ps where a register has 327 ps.
+     - high
+     - TREADY reaches only ``m_axis_tvalid``, the spare entry's valid flag and the hold
+       multiplexers of the pin registers, which synthesis leaves ungated. The egress pushes beats
+       on a registered space, and the spare entry holds the beat in flight.
+     - sign-off setup on the paths from ``m_axis_tready`` at 769 ps with their endpoint cells,
+       the locked bench's back-pressure runs, and a unit test that toggles TREADY every cycle
+       and after stalls of one and more cycles and is seen to fail on a copy that acts on a
+       registered TREADY
+     - closed: ``make port-paths`` on the wires that run 26's sign-off of grade 1300 extracted
+       lists 270 endpoints behind ``m_axis_tready``, all of them registers (the pin registers,
+       ``m_axis_tvalid`` and the spare entry's valid flag) and none a gate enable. The worst is
+       +33.9 ps at ``u_egress.pin_last`` (``SDFHx1_ASAP7_75t_L``). The check fails on release
+       1.2's layout at 769 ps, which has five gate enables there. The locked bench, with its
+       back-pressure runs, passes in run 26. The egress unit test (``tests/unit/egress``, 26
+       runs) passes and fails on ``tests/cases/mutants/egress_registered_ready.patch`` (``make
+       unit-mutants``), and ``make register-proofs`` proves the output stage by induction
+   * - S2
+     - The ordered comparison with release 1.2 fails by construction once a cycle moves. CYCLES
+       counts to the last output beat, and the bench's STATUS polls see a different number of
+       BUSY reads.
+     - medium
+     - CYCLES and the STATUS reads before DONE are left out of the ordered comparison. CYCLES is
+       checked against release 1.2's count plus the cycles that the change states it adds.
+     - the lockstep check, cycle by cycle where the ports keep release 1.2's timing and by
+       transfers where they don't, with the CYCLES difference per decode, seen to fail once on a
+       stray extra cycle
+     - closed: ``make lockstep`` against ac3b6e9 passes 27 runs. The output stream, ``irq`` and
+       the reads after DONE are compared by transfers, the other ports in every cycle. The
+       egress states no added cycle: 203 decodes whose output never waited read release 1.2's
+       CYCLES exactly, and 30 back-pressured decodes read 0 to 975 fewer. The check fails on an
+       extra cycle in drained and refused decodes (6 of 27 runs) and on an extra output cycle
+       (23 of 27 runs), see the testbench notes

@@ -28,9 +28,12 @@ remove_fillers
 global_route -start_incremental
 
 # Repair slew on the routed wires first, scan enable's tree included
-# Routing detours left the scan enable's branches to the bank gates and a few chain hops over the
-# 320 ps slew limit. The enable is held by case analysis here, so its nets need -case_ports.
+# Routing detours left a branch of the scan enable's tree and a few chain hops over the 320 ps
+# slew limit. The timer gives a net under case analysis a constant's slew, which hid the branch's
+# 364 ps, so the enable is let go for the repair and held again after it.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -case_ports
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
