@@ -2,7 +2,7 @@ Run 25: grade 1300 closed at 769 ps
 ===================================
 
 Run 25 takes the failing classes of run 24 through the RTL and the flow, in build folders of their
-own at ``THREADS=8``. Each attempt restarted from synthesis, since each changed the RTL or an
+own at ``THREADS=8``, in five attempts. Each attempt restarted from synthesis, since each changed the RTL or an
 early stage, and was judged at placement and global route before anything was routed in detail.
 
 Attempts
@@ -50,7 +50,18 @@ Attempts
        with 1,136 flops against 1,152, and the floorplan check failed. With the ends chosen first the chains hold 1,150 to
        1,151 flops. Routed and filled: -25.8 ps at the enable of ``u_dense.u_dm0``'s SRAM gate,
        the class that bound release 1.2, and -3.2 ps of hold at FF. After the timing ECO:
-       +10.2 ps setup and +9.3 ps hold. This is the layout of commit de385ce that run 26 signs off.
+       +10.2 ps setup and +9.3 ps hold.
+   * - e
+     - Scan enable let go from case analysis while the routed ECO repairs slew
+     - as d
+     - The first whole sign-off of grade 1300 on attempt d failed its electrical check with four
+       pins over the slew limit, the test enables of the gates of banks 4 to 7 (up to
+       363.3 ps). They hang on one leaf of the scan enable's tree that spans about 100 um. The
+       flow's timer gave that held net a constant's slew (255 ps), so the repair of attempt c
+       never saw it, while without the case analysis it read 363.6 ps, as sign-off does. With
+       the enable let go, the ECO found 17 nets over the limit with its margin and buffered
+       them, and no pin is over a slew or load limit. Setup and hold stayed +10.2 and +9.3 ps.
+       This is the layout of commit c846c15 that run 26 signs off.
 
 Attempt b met every class that run 24 listed. The worst setup path at sign-off's SS corner in
 attempt b was +5.9 ps, and sign-off's hold at FF +9.1 ps. Its power at 769 ps, from sign-off's

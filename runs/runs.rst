@@ -375,7 +375,7 @@ engine and engine to bank give the worst setup slack of those register groups.
      - +271.0
      - +136.0
    * - 25
-     - de385ce (grade 1300), at 769 ps
+     - c846c15 (grade 1300), at 769 ps
      - 2
      - ECO stage, flow's extracted timing
      - +10.2
@@ -383,7 +383,7 @@ engine and engine to bank give the worst setup slack of those register groups.
      - +9.3
      - 0, 0
      - 0
-     - 14,203
+     - 14,204
      - +208.9
      - +192.8
 
