@@ -266,9 +266,10 @@ feed-points: $(FLOW_DIR)/$(CHECK_STAGE).odb
 # the RTL, or on the RTL of ACTIVITY_COMMIT
 ACTIVITY_COMMIT ?=
 ACTIVITY_DIR = $(BUILD_DIR)/activity$(if $(ACTIVITY_COMMIT),_$(ACTIVITY_COMMIT))
+ACTIVITY_PERIOD_NS ?=
 activity:
 	python3 scripts/activity_counts.py --work $(ACTIVITY_DIR) $(if $(ACTIVITY_COMMIT),--rtl-commit $(ACTIVITY_COMMIT)) \
-	  -- $(SIMULATE)
+	  $(if $(ACTIVITY_PERIOD_NS),--period-ns $(ACTIVITY_PERIOD_NS)) -- $(SIMULATE)
 
 # Power of a sign-off power check by SRAM group, unit, clock network and leakage, beside the activity
 # of the RTL that its layout was built from
@@ -281,7 +282,8 @@ power-breakdown:
 	python3 scripts/power_breakdown.py --power-dir $(POWER_DIR) --activity $(POWER_ACTIVITY) \
 	  --netlist $(POWER_NETLIST) --lef $(CELL_LEFS) $(SRAM_LEFS) --out $(POWER_OUT)
 
-# The same for grade 1300's power check
+# The same for grade 1300's power check, on the workload run at its own period
 power-breakdown-1300:
+	$(MAKE) --no-print-directory activity ACTIVITY_DIR=$(BUILD_DIR)/activity_1300 ACTIVITY_PERIOD_NS=0.$(GRADE_1300_PERIOD_PS)
 	$(MAKE) --no-print-directory power-breakdown POWER_DIR=$(BUILD_DIR)/signoff/$(GRADE_1300) \
-	  POWER_OUT=$(CHECKS_DIR)/power_breakdown_1300.rst
+	  POWER_ACTIVITY=$(BUILD_DIR)/activity_1300/counts.json POWER_OUT=$(CHECKS_DIR)/power_breakdown_1300.rst

@@ -190,7 +190,7 @@ def simulate(args, design, files):
     with open(file_list, "w") as out:
         out.write("\n".join(options + sources) + "\n")
 
-    period_ns = design["clocks"][0]["period_ns"]
+    period_ns = args.period_ns if args.period_ns else design["clocks"][0]["period_ns"]
     trace = os.path.abspath(os.path.join(args.work, "trace.txt"))
     if os.path.exists(trace):
         os.remove(trace)
@@ -367,6 +367,7 @@ def main():
     parser.add_argument("--models", default="tb/models")
     parser.add_argument("--probe", default="scripts/activity_probe.sv")
     parser.add_argument("--work", default="build/activity")
+    parser.add_argument("--period-ns", type=float, help="core clock period of the run, else design.json's")
     parser.add_argument("--compare", help="counts.json of another run, to list the counts that differ")
     parser.add_argument("simulator", nargs=argparse.REMAINDER, help="-- and the simulator command")
     args = parser.parse_args()
