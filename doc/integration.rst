@@ -17,6 +17,15 @@ insertion delay of their clock pins, the power and the static drop) is an estima
 Releases
 --------
 
+Release 1.3, in progress, adds speed grade 1300, in which the same macro runs ``clk`` at 1.3 GHz
+(769 ps). Its views, built from the current commit with ``make gds`` and ``make views``, hold one
+abstract, netlist, SPEF and pair of Liberty models for both grades, and a functional SDC for each
+(``rq_decoder_func.sdc`` at 833 ps and ``rq_decoder_1300_func.sdc`` at 769 ps). The abstract is
+release 1.2's, byte for byte. Until its release run, this guide gives release 1.2's figures, and
+the power, grid current and clock arrivals of each grade of release 1.3 come with that run. The
+output stream's behaviour under back-pressure changes, as the interface document says in section
+"Ports".
+
 Release 1.2 keeps release 1.1's outline, pins, pin shapes and abstract, and the abstract is the same
 file as release 1.0's and 1.1's, byte for byte. Inside the macro, each SRAM's clock is now gated by
 a clock gate of its own, open only in the cycles that read or write that SRAM. The workload power
