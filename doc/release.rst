@@ -1,3 +1,95 @@
+Release 1.3 (in progress)
+=========================
+
+Release 1.3 adds speed grade 1300: the same layout, closed at 769 ps, is signed off both by the
+specification's limits at 833 ps (configuration ``rq_decoder``) and by grade 1300's limits at
+769 ps (``rq_decoder_1300``). It is not released yet. Its release run, one ``make signoff`` of the
+final commit on a fresh clone that runs both whole sign-offs and every project step, is still to
+come, and the figures below are those of run 26, the whole sign-offs of commit c846c15 with
+``--record``.
+
+What changed
+------------
+
+* The functional constraints take the core period from the speed grade (``CORE_PERIOD_PS``), and
+  the bounds of one core period follow it. The port budgets stay in ps.
+* The output stream's pin registers load through a hold multiplexer on the live
+  ``m_axis_tready`` and take no clock gate. The egress pushes beats on a registered space, with a
+  spare entry for the beat in flight, so no beat is sent twice. With ``m_axis_tready`` held high
+  every beat leaves at the same edge as in release 1.2. Under back-pressure a decode ends no later
+  than in release 1.2 (interface document, section "Ports").
+* The input stream's word gates open on the registered ``s_axis_tready``, and ``s_axis_tvalid``
+  selects a hold. The tuple generator's degree and Horner step, and the control's parameter check,
+  are shorter paths with the same cycles. ``bench_cycles`` stays 70,167.
+* Timing repair may swap SLVT logic cells onto critical paths, each scan chain ends on the flop
+  nearest its output, and the routed ECO repairs slew with the scan enable let go from case
+  analysis.
+* The glue between the control, the peeling unit and the dense eliminator is the module
+  ``rqd_core_glue``, which the SRAM read proofs instantiate.
+* ``make signoff`` runs both whole sign-offs, ``make port-paths``, ``make unit-mutants``, ``make
+  register-proofs`` and ``make power-breakdown-1300``, and ``make lockstep`` compares the ports
+  with release 1.2's RTL (commit ac3b6e9).
+* The views hold one functional SDC for each grade. The abstract equals release 1.2's byte for
+  byte.
+
+Figures
+-------
+
+From run 26, against release 1.2's in run 23. Power and SRAM figures rest on the typical-only
+SRAM views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 23)
+     - 1.3 at 769 ps
+     - 1.3 at 833 ps
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS
+   * - setup SS, hold FF (sign-off)
+     - +9.35 ps, +9.28 ps
+     - +10.22 ps, +9.34 ps
+     - +74.22 ps, +9.34 ps
+   * - workload power
+     - 76.79 mW
+     - 81.73 mW
+     - 78.14 mW
+   * - workload energy
+     - 5,703.3 nJ
+     - 5,606.4 nJ
+     - 5,804.0 nJ
+   * - bench cycles
+     - 70,167
+     - 70,167
+     - 70,167
+   * - drop VDD, VSS
+     - 1.06%, 0.97%
+     - 1.12%, 0.96%
+     - 1.03%, 0.89%
+   * - insertion, skew, SRAM offset, mean arrival at SS
+     - 377.4, 40.5, 43.0, 354.0 ps
+     - 359.5, 25.4, 1.6, 344.7 ps
+     - the same layout
+   * - cells synthesized, placed
+     - 75,402, 89,887
+     - 76,936, 93,225
+     - the same layout
+   * - SLVT share
+     - 2.1%
+     - 8.7%
+     - the same layout
+   * - bank to engine, engine to bank
+     - +355.7, +242.1 ps
+     - +208.9, +192.8 ps
+     - +272.9, +240.4 ps
+
+The abstract equals release 1.2's byte for byte, so the outline, pins and pin shapes are
+unchanged. The netlist, SPEF and Liberty models are new, and the functional SDC is written for
+each grade.
+
 Release 1.2
 ===========
 

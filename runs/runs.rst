@@ -386,6 +386,18 @@ engine and engine to bank give the worst setup slack of those register groups.
      - 14,204
      - +208.9
      - +192.8
+   * - 26
+     - c846c15 (grade 1300)
+     - 2
+     - whole sign-offs with ``--record``, SIGNOFF PASS at 769 and 833 ps
+     - +10.2 (769 ps), +74.2 (833 ps)
+     - 0.0
+     - +9.3
+     - 0, 0
+     - 0
+     - 14,204
+     - +208.9 (769 ps)
+     - +192.8 (769 ps)
 
 The SRAMs add 47,312 um2 in every run. Rows marked 1.1 are release 1.1's ECO on the layout of
 release 1.0 in the same run, whose figures are those of the ECO's repair stage. Up to run 10 the routed figures are those of the router's
@@ -528,4 +540,4 @@ Records: ``01_first_placement.rst``, ``02_engine_count.rst``, ``03_first_route.r
 ``07_second_signoff.rst``, ``09_power_mesh.rst``, ``10_timing_correlation.rst``,
 ``11_rail_end_stacks.rst``, ``14_clean_signoff.rst``, ``15_release_signoff.rst``, ``16_clock_trunk_trials.rst``,
 ``17_release_signoff.rst``, ``18_eco_trials.rst``, ``19_release_signoff.rst``,
-``20_release_signoff.rst``, ``21_baseline_signoff.rst``, ``22_sram_clock_gates.rst``, ``23_release_signoff.rst``, ``24_grade_1300_trial.rst``, ``25_grade_1300_closure.rst``.
+``20_release_signoff.rst``, ``21_baseline_signoff.rst``, ``22_sram_clock_gates.rst``, ``23_release_signoff.rst``, ``24_grade_1300_trial.rst``, ``25_grade_1300_closure.rst``, ``26_grade_1300_record.rst``.
