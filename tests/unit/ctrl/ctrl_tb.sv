@@ -1152,6 +1152,43 @@ module ctrl_tb;
     write_parameters(k10, 1'b0);
     run_decode(k10, RESULT_SUCCESS, PHASE_IDLE, 3'd0, 43);
 
+    // A core reset drops the decode or drain that an APB reset orphaned, and that must still end
+    // with DONE and ABORTED
+    $display("ctrl_tb: core reset during an orphan decode or drain");
+    unit_delay_min = 400;
+    unit_delay_max = 600;
+    for (int trial = 0; trial < 12; trial++) begin
+      bit drain;
+      drain = trial % 2;
+      write_parameters(k10, 1'b0);
+      write_register(ADDRESS_CTRL, drain ? 32'h002 : 32'h001, 1'b0);
+      pclk_cycles($urandom_range(5, 20));
+      #($urandom_range(0, 4999));
+      presetn = 1'b0;
+      pclk_cycles(2);
+      presetn = 1'b1;
+      pclk_cycles(4);
+      read_status(status);
+      if (status != STATUS_BUSY) fail($sformatf("orphan %s %0d: STATUS 0x%03x after presetn", drain ? "drain" : "decode", trial, status));
+      write_register(ADDRESS_CTRL, 32'h100, 1'b0);
+      #($urandom_range(0, 4999));
+      rst_n = 1'b0;
+      #($urandom_range(200, 2000));
+      rst_n = 1'b1;
+      wait_done(20000, status);
+      if (result_field(status) != RESULT_ABORTED || !(status & STATUS_ORPHAN)) fail($sformatf("orphan %s %0d: STATUS 0x%03x after the core reset", drain ? "drain" : "decode", trial, status));
+      pclk_cycles(2);
+      if (!irq) fail($sformatf("orphan %s %0d: no irq for the abort", drain ? "drain" : "decode", trial));
+      write_register(ADDRESS_DONE_CLEAR, 32'h1, 1'b0);
+      write_register(ADDRESS_CTRL, 32'h000, 1'b0);
+      pclk_cycles(20);
+      if (phase != PHASE_IDLE) fail($sformatf("orphan %s %0d: a decode runs after the abort", drain ? "drain" : "decode", trial));
+    end
+    unit_delay_min = 2;
+    unit_delay_max = 40;
+    write_parameters(k10, 1'b0);
+    run_decode(k10, RESULT_SUCCESS, PHASE_IDLE, 3'd0, 44);
+
     $display("ctrl_tb: APB reset swept across the done handshake");
     for (int offset = 0; offset < 48; offset++) begin
       bit done_before;
