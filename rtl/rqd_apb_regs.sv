@@ -110,6 +110,8 @@ module rqd_apb_regs #(
   logic core_reset_late;
   logic [2:0] settle;
   logic settled;
+  logic decode_seen;
+  logic [1:0] decode_seen_last;
 
   // Registered access decisions
   logic apply_ctrl;
@@ -142,6 +144,7 @@ module rqd_apb_regs #(
 
   // Status
   assign settled = settle[2];
+  assign decode_seen = settled & core_busy_seen & ~busy_mask;
   assign busy = owned | (core_busy_seen & ~busy_mask);
   assign core_reset_status = core_reset_seen | core_reset_late;
   assign request_refused = busy | start_pending | done | core_reset_status;
@@ -289,7 +292,7 @@ module rqd_apb_regs #(
   // is already withdrawing after an acknowledge lost to the reset is not reported twice.
   assign start_taken = start_request & start_acknowledge_seen & ~core_reset_seen;
   assign done_event = settled & ~core_reset_seen & ~busy_mask & core_busy_seen & done_request_seen & ~done_acknowledge;
-  assign abort_event = core_reset_seen & (start_pending | start_write | owned | (settled & core_busy_seen & ~busy_mask));
+  assign abort_event = core_reset_seen & (start_pending | start_write | owned | ((decode_seen | (|decode_seen_last)) & ~busy_mask));
 
   // Start request
   always_ff @(posedge pclk) begin
@@ -330,6 +333,7 @@ module rqd_apb_regs #(
       busy_mask <= 1'b0;
       core_reset_late <= 1'b0;
       settle <= 3'd0;
+      decode_seen_last <= 2'b00;
     end
     else begin
       if (done_event) begin
@@ -341,6 +345,16 @@ module rqd_apb_regs #(
 
       // Hide the busy level of a finished or reset decode until it is seen low
       busy_mask <= core_reset_seen | done_event | (busy_mask & core_busy_seen);
+
+      // Keep a running decode's busy level for two cycles. The core drops busy at its first edge
+      // in reset, so the low level can cross up to one cycle ahead of the core reset, and a
+      // decode orphaned by an APB reset would then end with no abort.
+      if (done_event | abort_event) begin
+        decode_seen_last <= 2'b00;
+      end
+      else begin
+        decode_seen_last <= {decode_seen_last[0], decode_seen};
+      end
       core_reset_late <= core_reset_seen;
       settle <= {settle[1:0], 1'b1};
     end
