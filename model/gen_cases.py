@@ -58,6 +58,14 @@ def k10_rank():
                 records_for(enc, esis), src, RANK)
 
 
+# Rank deficiency after the dense eliminator has found pivots, so that its last row updates are
+# still queued when it fails
+def k101_rank():
+    enc, src, _ = block(101, 1015)
+    return Case("k101_rank", "K'=K=101, source 0 lost, no repair: RANK after 23 dense pivots", enc.params,
+                records_for(enc, range(1, 101)), src, RANK)
+
+
 def k10_param():
     enc, src, _ = block(10, 1004)
     params = replace(enc.params, K=11)
@@ -147,7 +155,7 @@ def workload():
                 params, records, src, SUCCESS)
 
 
-CASES = (k10_noloss, k10_oneloss, k10_rank, k10_param, k10_k8, k10_dup, k10_midend, k10_list,
+CASES = (k10_noloss, k10_oneloss, k10_rank, k10_param, k10_k8, k10_dup, k10_midend, k10_list, k101_rank,
          k405, k405_wide, k60_wide_pick, k405_inactive, k606_surplus, workload)
 
 
