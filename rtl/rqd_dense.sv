@@ -69,6 +69,7 @@ module rqd_dense
     RUN_HDPC,
     RUN_DENSE,
     RUN_DENSE_DRAIN,
+    RUN_DENSE_FAIL,
     RUN_BACKSUB
   } run_t;
 
@@ -373,8 +374,7 @@ module rqd_dense
         end
         RUN_DENSE: begin
           if (gauss_fail) begin
-            fail_valid <= 1'b1;
-            run <= RUN_IDLE;
+            run <= RUN_DENSE_FAIL;
           end
           else if (gauss_finished) begin
             run <= RUN_DENSE_DRAIN;
@@ -383,6 +383,13 @@ module rqd_dense
         RUN_DENSE_DRAIN: begin
           if (queue_empty[0]) begin
             dense_done <= 1'b1;
+            run <= RUN_IDLE;
+          end
+        end
+        // Issue the last pivot's row updates before RANK, since MULADDS counts them
+        RUN_DENSE_FAIL: begin
+          if (queue_empty[0]) begin
+            fail_valid <= 1'b1;
             run <= RUN_IDLE;
           end
         end
