@@ -123,9 +123,9 @@ if {[llength $sram_pins] != 20} {
 }
 
 # Give the trunk the wide rule, and keep its buffers
-# M6 and M7 take only the widths of their LEF width table (0.032, 0.16, 0.288 um), so the rule
-# takes the first width above the least, 0.16 um, with double spacing. The router writes a
-# rule of 0.064 um as a plain wire of the least width.
+# M6 and M7 take only the widths of their LEF width table (0.032, 0.16, 0.288 um). The router
+# writes a rule of any other width as a plain wire of the least width, without the rule's
+# spacing.
 create_ndr -name clock_trunk -width "$::env(CLOCK_TRUNK_LAYERS_NDR) $::env(CLOCK_TRUNK_WIDTH)" -spacing "$::env(CLOCK_TRUNK_LAYERS_NDR) *2"
 foreach net [lrange $trunk_nets 1 end-1] {
   assign_ndr -ndr clock_trunk -net [$net getName]

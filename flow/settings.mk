@@ -101,9 +101,10 @@ export PLACE_DENSITY ?= 0.70
 # Clock tree
 export CLOCK_TRUNK_LAYERS = M6-M7
 export CLOCK_TRUNK_LAYERS_NDR = M6:M7
-# Keep the trunk narrow: its spans are loaded by their own capacitance more than slowed by
-# their resistance, and 0.16 um gave 386 ps of insertion at SS where 0.08 um gives 378 ps.
-export CLOCK_TRUNK_WIDTH = 0.08
+# Draw the trunk at the least width of M6 and M7, with double spacing. Its spans are loaded by
+# their own capacitance more than slowed by their resistance, and 0.16 um, the next width of the
+# layers' table, gave 386 ps of insertion at SS.
+export CLOCK_TRUNK_WIDTH = 0.032
 export CLOCK_TRUNK_LANE ?= 6.0
 export CLOCK_TRUNK_STEP ?= 200.0
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
