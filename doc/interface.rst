@@ -124,15 +124,16 @@ it may arrive as late as its budget at either speed grade. With ``m_axis_tready`
 every beat leaves at the same edge as in release 1.2. While it is low, the block keeps one more
 beat in the spare entry and frees a sub-symbol's result buffer as soon as the sub-symbol's second
 beat is in the pins or the spare entry. Under back-pressure a decode therefore ends no later than
-in release 1.2, and often earlier. After the last beat, ``m_axis_tdata``, ``m_axis_tuser`` and
-``m_axis_tlast`` keep that beat's values, also through a core reset, where release 1.2's data
-register took a new word.
+in release 1.2, and often earlier. After the last beat, ``m_axis_tdata`` and ``m_axis_tuser`` keep
+that beat's values, also through a core reset, which clears ``m_axis_tlast``.
 
 Registers
 ---------
 
-All registers are 32 bits wide. The APB interface inserts no wait states: ``pready`` is high in
-every access phase. An access to an address that is not in the table, or a write that the table
+All registers are 32 bits wide. The APB interface inserts no wait states, except in the first
+three ``pclk`` cycles after ``presetn`` rises, when an access waits with ``pready`` low and then
+completes normally. A read returns the register as it stands at the ``pclk`` edge that ends the
+setup phase. An access to an address that is not in the table, or a write that the table
 refuses, completes with ``pslverr`` high and changes nothing.
 
 .. list-table::
@@ -208,7 +209,7 @@ refuses, completes with ``pslverr`` high and changes nothing.
      - RX_DROPPED
      - RO
      - 0
-     - received sub-symbols accepted and dropped
+     - received sub-symbols accepted and dropped, stopping at 65,535
    * - 0x048
      - INACTIVE
      - RO
@@ -273,8 +274,9 @@ Decoding a block
 ----------------
 
 Write PARAM_K to PARAM_P from RFC 6330, Section 5.6, Table 2, then write CTRL with START set.
-STATUS.START_PENDING is high until the core takes the request, and STATUS.BUSY is high while the
-core decodes. The parameters are checked first. The decode ends with PARAMETER unless all of
+Only the entries of Table 2 are supported. The check does not catch every other set, and the
+result, output and counts of one are not specified. STATUS.START_PENDING is high until the core
+takes the request, and STATUS.BUSY is high while the core decodes or drains. The parameters are checked first. The decode ends with PARAMETER unless all of
 these hold: 1 <= K <= K', S + H + K' <= 1024, 1 <= P <= 128, 2 <= H <= 31, 1 <= S <= 127,
 W + P = K' + S + H, and W > S. Every entry of RFC 6330, Table 2 with S + H + K' <= 1024 passes.
 
@@ -292,7 +294,7 @@ sub-symbol, that half sub-symbol is dropped and counted neither as stored nor as
 
 Once the input has ended, the block decodes and then sends ESI 0 to K-1, two beats each, in ESI
 order, with ``m_axis_tlast`` on the second beat of ESI K-1. ``m_axis_tready`` may be held low for
-any time. DONE then rises with the RESULT. A failure ends the decode without output. After a
+any time. DONE rises with the RESULT only after the last beat has been taken. A failure ends the decode without output. After a
 PARAMETER failure the block drains the input: every beat is taken and dropped through the one with
 ``s_axis_tlast`` high, and each dropped sub-symbol is counted in RX_DROPPED, while RX_STORED reads
 0. A LIST failure lets the input complete as usual, with the same RX_STORED and RX_DROPPED as a
@@ -312,7 +314,8 @@ When DONE rises, ``irq`` follows if IRQ_ENABLE is set. Write 1 to DONE_CLEAR to 
 ``irq``. A new START is taken only while BUSY, START_PENDING and DONE are all low.
 
 The decoder that the block implements is specified in the specification. Its output, RESULT,
-RX_STORED and RX_DROPPED equal the reference model's for every input.
+RX_STORED and RX_DROPPED equal the reference model's for every input of a supported parameter set,
+except that RX_DROPPED stops at 65,535.
 
 Decode cycles
 -------------
@@ -425,13 +428,19 @@ whose logic is in reset.
    * - Event
      - Outcome
    * - ``rst_n`` alone, no decode running
-     - STATUS.CORE_RESET is high for at least two ``pclk`` cycles, registers keep their values
+     - STATUS.CORE_RESET is high for at least two ``pclk`` cycles, registers keep their values. A
+       read shows CORE_RESET from the third ``pclk`` edge after ``rst_n`` falls to the fifth after
+       it rises, the third in ``test_mode``, counted at the edge that ends the read's setup phase
    * - ``rst_n`` alone during a decode or with START_PENDING
      - the decode is dropped, the start request is withdrawn, DONE rises with ABORTED. The
        store and the streams restart empty. A beat in flight is lost.
    * - ``presetn`` alone
      - every register returns to its reset value and ``irq`` falls. A running decode continues:
-       STATUS.BUSY stays high until it ends, then DONE rises with its RESULT and ORPHAN set
+       STATUS.BUSY stays high until it ends, then DONE rises with its RESULT and ORPHAN set. A
+       START still pending is either withdrawn, and nothing runs, or taken, and the decode runs
+       as an orphan with the parameters written before the reset. A result on its way to the APB
+       side is either cleared with the registers or arrives after the reset with ORPHAN set, and
+       is never reported twice. Which of the two happens is free in both cases
    * - both resets
      - everything returns to its reset value
 
@@ -448,8 +457,8 @@ After an ABORTED result, the input stream may still hold the rest of the interru
 Write DRAIN before the next START if the source does not restart the stream.
 
 With ``test_mode`` high, the reset synchronizers are bypassed and each reset acts from its pin
-at once: STATUS.CORE_RESET follows ``rst_n`` with no two-cycle hold, and the port gating follows
-the reset pins directly. Functional operation keeps ``test_mode`` low.
+at once: a read shows STATUS.CORE_RESET up to the third ``pclk`` edge after ``rst_n`` rises, and
+the port gating follows the reset pins directly. Functional operation keeps ``test_mode`` low.
 
 The first access after a reset is served normally. The first beat offered in the first ``clk``
 cycle after the core reset is released waits until ``s_axis_tready`` rises, which happens only
