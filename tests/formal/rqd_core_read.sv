@@ -371,7 +371,7 @@ module rqd_core_read
 
   // Compare the units' states by value, since their enums can't be named from here: PEEL_IDLE
   // and ITER_IDLE are 0, PEEL_SCAN is 15, PEEL_DENSE 21 and PEEL_FINISH 22, and RUN_IDLE is 0,
-  // RUN_HDPC 1, RUN_DENSE 2, RUN_DENSE_DRAIN 3 and RUN_BACKSUB 4
+  // RUN_HDPC 1, RUN_DENSE 2, RUN_DENSE_DRAIN 3, RUN_DENSE_FAIL 4 and RUN_BACKSUB 5
   assign finish = phase == PHASE_FINISH;
   assign peel_active = u_core.u_peel.peel_state != 5'd0;
   assign iterating = u_core.u_peel.iter_state != 2'd0 || u_core.u_peel.iter_row_valid;
@@ -394,12 +394,12 @@ module rqd_core_read
 
   // Each run of the dense eliminator only in its phase, or in a FINISH that aborts it
   assign holds[5] = u_dense.run != 3'd1 || phase == PHASE_HDPC || finish;
-  assign holds[6] = !(u_dense.run == 3'd2 || u_dense.run == 3'd3) || phase == PHASE_DENSE
-                    || finish;
-  assign holds[7] = u_dense.run != 3'd4 || phase == PHASE_BACKSUB || finish;
+  assign holds[6] = !(u_dense.run == 3'd2 || u_dense.run == 3'd3 || u_dense.run == 3'd4)
+                    || phase == PHASE_DENSE || finish;
+  assign holds[7] = u_dense.run != 3'd5 || phase == PHASE_BACKSUB || finish;
 
   // Each part of the dense eliminator only in its run
-  assign holds[8] = !u_dense.u_backsub.busy || u_dense.run == 3'd4;
+  assign holds[8] = !u_dense.u_backsub.busy || u_dense.run == 3'd5;
   assign holds[9] = u_dense.u_gauss.idle || u_dense.run == 3'd1 || u_dense.run == 3'd2;
   assign holds[10] = !u_dense.u_hdpc.busy || u_dense.run == 3'd1;
   assign holds[11] = u_dense.u_gauss.state == '0 || u_dense.run == 3'd2;
