@@ -137,10 +137,10 @@ The dense rows are the H HDPC rows (dense rows 0 to H-1) followed by every unpiv
 in ascending row order, whose dense row is its binary inactive part. Gauss-Jordan elimination in
 GF(256) (RFC 6330, Section 5.7) runs over the u inactive columns. For column j the pivot is the
 lowest dense row not yet used as a pivot whose coefficient at j is nonzero. If none exists the
-decode ends with result RANK. The pivot row is scaled by the inverse of that coefficient, and
-every other dense row with a nonzero coefficient g at j takes row + g x pivot row, with the same
-operation on the symbols. At the end the pivot row of column j holds the intermediate symbol of
-inactive column j.
+decode ends with result RANK, once the row operations of the earlier columns have been issued.
+The pivot row is scaled by the inverse of that coefficient, and every other dense row with a
+nonzero coefficient g at j takes row + g x pivot row, with the same operation on the symbols.
+At the end the pivot row of column j holds the intermediate symbol of inactive column j.
 
 Back-substitution and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -547,8 +547,8 @@ and reset on the south edge, with ``clk`` at its west end. Signals use M1 to M7.
 Clock tree
 ----------
 
-``clk`` enters at the southwest corner. A trunk of three buffers on M6 and M7, with a 0.08 um wide
-rule at double spacing (the kit has no double width on those layers), runs to a root in the middle
+``clk`` enters at the southwest corner. A trunk of three buffers on M6 and M7, drawn at the
+layers' least width of 0.032 um with double spacing, runs to a root in the middle
 of the band, and the register tree is built from there with a skew bound of 40 ps. The SRAM clock
 pins hang on a branch of their own, taken from the far end of the trunk's first segment, so that
 the SRAMs are clocked ahead of the registers that launch into them. The offset is set at the FF
@@ -558,31 +558,31 @@ and skew among registers at most 60 ps at both corners. The project's clock repo
 insertion, skew and offset at SS and FF.
 
 The 50 ps aim was an estimate of what the SRAM paths need. The requirement is setup and hold
-slack at every corner, and the offset is recorded as built. In run 17 (clean rebuild, ECO stage,
-the flow's extraction, which matches sign-off's) the SRAM clock pins lead the earliest of the
-3,841 registers that launch into them by 53.7 ps at SS and 29.5 ps at FF, and sign-off meets
-setup and hold in every mode and corner with it (+22.14 ps and +9.35 ps at worst). The trunk's
-0.08 um rule keeps the insertion delay inside its limit (record 16). The hold buffers that the flow adds at the SRAM
-inputs make up the rest.
+slack at every corner, and the offset is recorded as built. In run 27 (ECO stage, the flow's
+extraction) the SRAM clock pins lead the earliest of the 3,841 registers that launch into them by
+48.0 ps at SS and 27.3 ps at FF. The hold buffers that the flow adds at the SRAM inputs make up
+the rest. The trunk stays at the least width because its spans are loaded by their own
+capacitance more than slowed by their resistance: the next width of the layers' table, 0.16 um,
+gave 386.4 ps of insertion at SS (record 16), over the limit.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 17)
+   * - Figure (run 27)
      - SS
      - FF
    * - insertion delay, latest register
-     - 377.6 ps
-     - 265.6 ps
+     - 367.0 ps
+     - 259.4 ps
    * - skew among registers
-     - 29.5 ps
-     - 22.0 ps
+     - 30.9 ps
+     - 30.3 ps
    * - SRAM clock pins
-     - 263.8 to 277.0 ps
-     - 187.8 to 203.9 ps
+     - 250.8 to 271.9 ps
+     - 174.9 to 199.3 ps
    * - SRAM offset before the earliest launching register
-     - 53.7 ps
-     - 29.5 ps
+     - 48.0 ps
+     - 27.3 ps
 
 Power
 -----
@@ -728,7 +728,7 @@ has more than a third of the budget.
      - 1.28% (9.0 mV)
      - 1.25% (8.8 mV)
      - whole sign-off (ir)
-   * - run 17: as run 15, 0.08 um clock trunk (released)
+   * - run 17: as run 15, narrower clock trunk rule (released)
      - 1.28% (9.0 mV)
      - 1.25% (8.8 mV)
      - whole sign-off (ir)
