@@ -237,6 +237,9 @@ LOCKSTEP_TRANSFER ?= m_axis irq apb_after_done
 # this, and every other decode release 1.2's count. A decode in which an output beat of either
 # release waited on m_axis_tready must read at most release 1.2's count plus this, because the
 # egress frees each result buffer earlier and a back-pressured decode can end earlier.
+# A RANK decode whose last row updates release 1.2 still held queued when it failed runs longer
+# here and counts them in MULADDS, as the model does, so the check fails on such a decode. None
+# of the bench's runs has one.
 LOCKSTEP_CYCLES_ADDED ?= 0
 # The bench's +seed reaches only the draws of its main thread. SIMULATE_SEED, the simulator's own
 # seed option, also gives each extra seed to the draws of its always blocks.
