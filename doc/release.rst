@@ -5,8 +5,8 @@ Release 1.3 adds speed grade 1300: the same layout, closed at 769 ps, is signed 
 specification's limits at 833 ps (configuration ``rq_decoder``) and by grade 1300's limits at
 769 ps (``rq_decoder_1300``). It is not released yet. Its release run, one ``make signoff`` of the
 final commit on a fresh clone that runs both whole sign-offs and every project step, is still to
-come, and the figures below are those of run 26, the whole sign-offs of commit c846c15 with
-``--record``.
+come, and the figures below are those of run 27, the whole sign-offs of the layout of commit
+ff6dd40 with ``--record``.
 
 What changed
 ------------
@@ -31,11 +31,18 @@ What changed
   with release 1.2's RTL (commit ac3b6e9).
 * The views hold one functional SDC for each grade. The abstract equals release 1.2's byte for
   byte.
+* A core reset during a decode or drain that an APB reset orphaned ends it with DONE and ABORTED,
+  as the interface document states in section "Resets". Release 1.2 raised no DONE in that case.
+* After RANK, MULADDS equals the reference model's. Release 1.2 could report RANK with the last
+  pivot's row updates still queued and left them out of the count (2 to 8 too few in the
+  decodes at K' = 101 with one source lost).
+* The clock trunk's rule takes M6 and M7's least width, 0.032 um, with double spacing, which the
+  router draws as asked.
 
 Figures
 -------
 
-From run 26, against release 1.2's in run 23. Power and SRAM figures rest on the typical-only
+From run 27, against release 1.2's in run 23. Power and SRAM figures rest on the typical-only
 SRAM views, so they are estimates.
 
 .. list-table::
@@ -48,43 +55,43 @@ SRAM views, so they are estimates.
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF PASS, 28 passed
-     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 passed
    * - setup SS, hold FF (sign-off)
      - +9.35 ps, +9.28 ps
-     - +10.22 ps, +9.34 ps
-     - +74.22 ps, +9.34 ps
+     - +37.06 ps, +7.79 ps
+     - +101.06 ps, +7.79 ps
    * - workload power
      - 76.79 mW
-     - 81.73 mW
-     - 78.14 mW
+     - 81.34 mW
+     - 77.78 mW
    * - workload energy
      - 5,703.3 nJ
-     - 5,606.4 nJ
-     - 5,804.0 nJ
+     - 5,579.5 nJ
+     - 5,777.3 nJ
    * - bench cycles
      - 70,167
      - 70,167
      - 70,167
    * - drop VDD, VSS
      - 1.06%, 0.97%
-     - 1.12%, 0.96%
-     - 1.03%, 0.89%
+     - 1.22%, 0.90%
+     - 1.13%, 0.83%
    * - insertion, skew, SRAM offset, mean arrival at SS
      - 377.4, 40.5, 43.0, 354.0 ps
-     - 359.5, 25.4, 1.6, 344.7 ps
+     - 367.0, 30.9, 48.0, 351.3 ps
      - the same layout
    * - cells synthesized, placed
      - 75,402, 89,887
-     - 76,936, 93,225
+     - 76,858, 92,849
      - the same layout
    * - SLVT share
      - 2.1%
-     - 8.7%
+     - 11.7%
      - the same layout
    * - bank to engine, engine to bank
      - +355.7, +242.1 ps
-     - +208.9, +192.8 ps
-     - +272.9, +240.4 ps
+     - +213.0, +102.4 ps
+     - +277.0, +166.4 ps
 
 The abstract equals release 1.2's byte for byte, so the outline, pins and pin shapes are
 unchanged. The netlist, SPEF and Liberty models are new, and the functional SDC is written for
