@@ -30,7 +30,8 @@ outside the committed vectors, read 2 to 8 operations short in 22 cases on the R
 0ccd957 and all equal the model now.
 
 The clock trunk's rule asked for 0.08 um on M6 and M7, whose width table has 0.032, 0.16, 0.288,
-0.416 and 0.544 um. A rebuild of commit c846c15 in this session showed how the router drew it:
+0.416 and 0.544 um. A rebuild of commit 0ccd957, whose layout inputs are those of c846c15,
+showed how the router drew it:
 the routed DEF gives the rule ``WIDTH 80 SPACING 64`` on M6 and M7, but writes the rule's M6 and
 M7 wires as tapers, which take the least width (150 taper segments on the net ``clock_trunk_1``
 alone), and the detailed route warned that it kept the least width without the rule's spacing
@@ -136,7 +137,7 @@ Reading
 -------
 
 The new layout met 769 ps before its ECO stage: the fill stage read +37.1 ps of setup and +2.7 ps
-of hold, where the rebuild of c846c15 read -25.8 ps of setup there, and the ECO stage brought
+of hold, where the rebuild of 0ccd957 read -25.8 ps of setup there, and the ECO stage brought
 hold to +7.8 ps. The worst setup path is now the port budget from ``m_axis_tready`` into the
 spare entry's valid flag. Why the placement came out faster was not analysed: the RTL change
 moves the placement, and the trunk's wires now keep double spacing. Engine to bank reads
@@ -159,11 +160,11 @@ proofs' lemma run was undecided, because the lemmas named the dense eliminator's
 value. On the layout: ``check-floorplan``, ``check-reports``, ``xcheck``, ``vt-share``,
 ``clock-report``, ``scan-shift`` (16 chains), ``equiv``, ``port-paths``, ``feed-points``,
 ``views``, ``power-breakdown-1300``, ``activity`` and ``power-breakdown`` passed. The views' abstract equals byte for byte
-the abstract of release 1.2, rebuilt from commit ac3b6e9 with ``make gds views`` in this session.
+the abstract of release 1.2, rebuilt from commit ac3b6e9 with ``make gds views`` for this comparison.
 
 What was not run
 ----------------
 
-Run 27 is not a release run: the build folder held the rebuild of c846c15 before the new layout
+Run 27 is not a release run: the build folder held the rebuild of 0ccd957 before the new layout
 was built over it, the record was written rather than judged, and HOME was not emptied. The
 early sign-offs of both grades run in CI only.
