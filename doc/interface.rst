@@ -433,7 +433,9 @@ whose logic is in reset.
        it rises, the third in ``test_mode``, counted at the edge that ends the read's setup phase
    * - ``rst_n`` alone during a decode or with START_PENDING
      - the decode is dropped, the start request is withdrawn, DONE rises with ABORTED. The
-       store and the streams restart empty. A beat in flight is lost.
+       store and the streams restart empty. A beat in flight is lost. An ``rst_n`` that falls
+       within five ``pclk`` cycles after ``presetn`` rises drops a decode that ``presetn``
+       orphaned either with DONE and ABORTED or with no DONE, and which one is free.
    * - ``presetn`` alone
      - every register returns to its reset value and ``irq`` falls. A running decode continues:
        STATUS.BUSY stays high until it ends, then DONE rises with its RESULT and ORPHAN set. A
