@@ -13,19 +13,26 @@ MUTANT_WALL_S ?= 1800
 MUTANT_RESET_CYCLES ?= 8
 MUTANT_LIBS = $(SLOW_LIBS) $(LAYOUT_SLOW_LIBS) $(SRAM_LIBS)
 
-# Block under proof: the peeling unit by default, or the whole design (MUTANT_TOP=$(DESIGN)),
-# where the search gave no answer within 2100 s. The unit is proved with peel_start held at 0.
+# Block under proof: the peeling unit by default, the back-substitution unit for the mutant
+# backsub_stream_zero, or the whole design (MUTANT_TOP=$(DESIGN)), where the search gave no answer
+# within 2100 s. The peeling unit is proved with peel_start held at 0.
 # The control starts peeling only on entering PHASE_PEEL, after the build is done, and every
 # decode begins with an abort or init_start that returns peeling to idle, so no peeling step
 # meets a build. A peeling step that cancels its first row operation in the cycle of a build's
 # row write would drop that write. make build-invariant proves that the control keeps the two
 # apart and that the third append stage never holds up build_idle alone.
-MUTANT_TOP ?= rqd_peel
+MUTANT_TOP ?= $(if $(filter backsub_stream_zero,$(MUTANT)),rqd_dense_backsub,rqd_peel)
 ifeq ($(MUTANT_TOP),$(DESIGN))
 MUTANT_PARAMETERS = -G NUM_ENGINES=$(NUM_ENGINES)
 MUTANT_CLOCKS = 'clk', 'pclk'
 MUTANT_RESET = {rst_n: 0, presetn: 0}
 MUTANT_CONSTANTS ?= scan_en: 0, test_mode: 0
+else ifeq ($(MUTANT_TOP),rqd_dense_backsub)
+# The back-substitution unit with one fetch stream for each engine pair, as the design builds it
+MUTANT_PARAMETERS = -G NUM_PAIRS=$(shell expr $(NUM_ENGINES) / 2)
+MUTANT_CLOCKS = 'clk'
+MUTANT_RESET = {reset: 1}
+MUTANT_CONSTANTS ?=
 else
 MUTANT_PARAMETERS =
 MUTANT_CLOCKS = 'clk'
