@@ -155,7 +155,8 @@ unit-tests:
 
 # Unit benches on copies of the RTL with their deliberate mutants, BENCH:PATCH, each of which
 # must fail its bench
-UNIT_MUTANTS = egress:tests/cases/mutants/egress_registered_ready.patch peel:tests/cases/mutants/peel_pending_abort.patch
+UNIT_MUTANTS = egress:tests/cases/mutants/egress_registered_ready.patch peel:tests/cases/mutants/peel_pending_abort.patch \
+  dense:tests/cases/mutants/backsub_stream_zero.patch
 unit-mutants:
 	@failed=""; for item in $(UNIT_MUTANTS); do \
 	  bench=$${item%%:*}; patch=$${item#*:}; work=$(abspath $(BUILD_DIR))/unit/mutant_$$bench; \
