@@ -60,33 +60,24 @@ module rqd_tuple_check
   assign multiply_acc_checked = g_unit.u_tuple.multiply_valid ? g_unit.u_tuple.multiply_acc : '0;
 
   // Operating rule
-  // No request is taken in the cycle after a reset, and cfg.j holds from two cycles before a
-  // request is taken until five cycles after it. a_multiplier follows cfg.j two cycles later, and
-  // release 1.2 takes it one cycle later in each Horner step than the current unit.
+  // Assume the rule that make build-invariant proves for the peeling unit's requests. a_multiplier
+  // follows cfg.j two cycles later, and release 1.2 takes it one cycle later in each Horner step
+  // than the current unit.
   logic taken;
   logic [2:0] request_age;
-  logic [10:0] j_last;
-  logic j_settled;
   logic j_steady;
 
-  assign taken = (a_req_valid || b_req_valid) && a_req_ready;
-
-  always_ff @(posedge clk) begin
-    j_last <= cfg.j;
-    j_settled <= !reset && cfg.j == j_last;
-    if (reset) begin
-      request_age <= 3'd5;
-    end
-    else if (taken) begin
-      request_age <= 3'd0;
-    end
-    else if (request_age != 3'd5) begin
-      request_age <= request_age + 3'd1;
-    end
-  end
-
-  assign j_steady = (!taken || (j_settled && cfg.j == j_last))
-                    && (request_age == 3'd5 || cfg.j == j_last);
+  rqd_tuple_rule u_tuple_rule (
+    .clk(clk),
+    .reset(reset),
+    .j(cfg.j),
+    .a_req_valid(a_req_valid),
+    .b_req_valid(b_req_valid),
+    .a_req_ready(a_req_ready),
+    .taken(taken),
+    .request_age(request_age),
+    .j_steady(j_steady)
+  );
 
   rqd_operating_rule u_rule (
     .clk(clk),
