@@ -80,10 +80,32 @@ signoff: prerequisites
 model-tests:
 	python3 -m pytest -q tests/model
 
-# Invariants of the build under the control, by induction; only a pass (exit 0) passes
+# Invariants of the build under the control, and the tuple generator's operating rule on the
+# requests of the peeling unit (peel) and, under one rule of its environment, of the egress
+# (egress), by induction on copies of the RTL and tests/formal. Only a pass (exit 0) of both proofs
+# passes, and an unknown or a time-out counts as undecided. BUILD_INVARIANT_PATCH=FILE runs the
+# proofs on the RTL with that patch applied.
+BUILD_INVARIANT_PROOFS = peel egress
+BUILD_INVARIANT_DIR = $(BUILD_DIR)/formal/build_invariant
+BUILD_INVARIANT_PATCH ?=
 build-invariant:
-	@mkdir -p $(BUILD_DIR)/formal
-	cd tests/formal && sby -f -d $(abspath $(BUILD_DIR))/formal/build_invariant build_invariant.sby
+	@rm -rf $(BUILD_INVARIANT_DIR)
+	@mkdir -p $(BUILD_INVARIANT_DIR)/tests
+	@cp -r rtl $(BUILD_INVARIANT_DIR)/rtl
+	@cp -r tests/formal $(BUILD_INVARIANT_DIR)/tests/formal
+	$(if $(BUILD_INVARIANT_PATCH),patch -d $(BUILD_INVARIANT_DIR) -p1 -F0 -N --no-backup-if-mismatch -s -i $(abspath $(BUILD_INVARIANT_PATCH)))
+	@failed=""; for proof in $(BUILD_INVARIANT_PROOFS); do \
+	  echo "build-invariant: $$proof running"; \
+	  start=$$(date +%s); \
+	  (cd $(BUILD_INVARIANT_DIR)/tests/formal && sby -f -d ../../$$proof build_invariant.sby $$proof) > $(BUILD_INVARIANT_DIR)/$$proof.log 2>&1; \
+	  status=$$?; \
+	  grep -E 'summary: +failed assertion|DONE' $(BUILD_INVARIANT_DIR)/$$proof.log | sed 's/^/  /'; \
+	  case $$status in 0) result=PASS;; 4|8) result=UNDECIDED;; *) result=FAIL;; esac; \
+	  [ $$status -eq 0 ] || failed="$$failed $$proof"; \
+	  echo "build-invariant: $$proof $$result (sby exit $$status) in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "build-invariant: FAIL$$failed, logs in $(BUILD_INVARIANT_DIR)"; exit 1; fi; \
+	echo "build-invariant: both proofs pass"
 
 # SRAM read data used only in the cycle after a read of its macro, by induction on copies of the
 # RTL and tests/formal. Only a pass (exit 0) of every proof passes, and an unknown or a time-out

@@ -90,3 +90,27 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK;
 
 endmodule
+
+// Assume a rule of the environment from the first cycle after a reset
+module rqd_environment_rule (
+  input clk,
+  input reset,
+  input holds
+);
+
+  reg started = 1'b0;
+
+  always @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  always @* begin
+    if (!started) begin
+      assume (reset);
+    end
+    else begin
+      assume (holds);
+    end
+  end
+
+endmodule
