@@ -410,6 +410,18 @@ engine and engine to bank give the worst setup slack of those register groups.
      - 14,147
      - +213.0 (769 ps)
      - +102.4 (769 ps)
+   * - 28
+     - ed27e9e (release 1.3)
+     - 2
+     - one clean ``make signoff`` of ed27e9e, SIGNOFF PASS at 769 and 833 ps
+     - +37.1 (769 ps), +101.1 (833 ps)
+     - 0.0
+     - +7.8
+     - 0, 0
+     - 0
+     - 14,147
+     - +213.0 (769 ps)
+     - +102.4 (769 ps)
 
 The SRAMs add 47,312 um2 in every run. Rows marked 1.1 are release 1.1's ECO on the layout of
 release 1.0 in the same run, whose figures are those of the ECO's repair stage. Up to run 10 the routed figures are those of the router's
@@ -560,10 +572,17 @@ sign-off's ir check where it ran, and the flow's estimate otherwise.
      - 30.9, 30.3
      - 48.0, 27.3
      - 1.22%, 0.90%
+   * - 28
+     - 55.9%
+     - 11.7%
+     - 367.0, 259.4
+     - 30.9, 30.3
+     - 48.0, 27.3
+     - 1.22%, 0.90%
 
 Records: ``01_first_placement.rst``, ``02_engine_count.rst``, ``03_first_route.rst``,
 ``04_clock_trunk.rst``, ``05_routed_two_engines.rst``, ``06_first_signoff.rst``,
 ``07_second_signoff.rst``, ``09_power_mesh.rst``, ``10_timing_correlation.rst``,
 ``11_rail_end_stacks.rst``, ``14_clean_signoff.rst``, ``15_release_signoff.rst``, ``16_clock_trunk_trials.rst``,
 ``17_release_signoff.rst``, ``18_eco_trials.rst``, ``19_release_signoff.rst``,
-``20_release_signoff.rst``, ``21_baseline_signoff.rst``, ``22_sram_clock_gates.rst``, ``23_release_signoff.rst``, ``24_grade_1300_trial.rst``, ``25_grade_1300_closure.rst``, ``26_grade_1300_record.rst``, ``27_repairs_record.rst``.
+``20_release_signoff.rst``, ``21_baseline_signoff.rst``, ``22_sram_clock_gates.rst``, ``23_release_signoff.rst``, ``24_grade_1300_trial.rst``, ``25_grade_1300_closure.rst``, ``26_grade_1300_record.rst``, ``27_repairs_record.rst``, ``28_release_signoff.rst``.
