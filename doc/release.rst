@@ -1,12 +1,23 @@
-Release 1.3 (in progress)
-=========================
+Release 1.3
+===========
 
 Release 1.3 adds speed grade 1300: the same layout, closed at 769 ps, is signed off both by the
 specification's limits at 833 ps (configuration ``rq_decoder``) and by grade 1300's limits at
-769 ps (``rq_decoder_1300``). It is not released yet. Its release run, one ``make signoff`` of the
-final commit on a fresh clone that runs both whole sign-offs and every project step, is still to
-come, and the figures below are those of run 27, the whole sign-offs of the layout of commit
-ff6dd40 with ``--record``.
+769 ps (``rq_decoder_1300``).
+
+Verdict
+-------
+
+Release 1.3 is commit ed27e9e, tagged ``v1.3``. Run 28, one ``make signoff THREADS=8
+SIGNOFF_JOBS=4`` of that commit on a fresh clone with an empty build folder and an empty HOME,
+beside the locked files and without ``--record``, so that the lock and the record were judged,
+ended::
+
+    SIGNOFF PASS rq_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rq_decoder_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every project step of the run passed (23 of 23, record of run 28). The rebuilt layout equals run
+27's byte for byte.
 
 What changed
 ------------
@@ -42,8 +53,10 @@ What changed
 Figures
 -------
 
-From run 27, against release 1.2's in run 23. Power and SRAM figures rest on the typical-only
-SRAM views, so they are estimates.
+From run 28, against release 1.2's in run 23. Bank to engine and engine to bank at 833 ps come
+from run 27's timing of the same wires with ``CORE_PERIOD_PS=833``, since the flow times its
+stages at 769 ps. Power and SRAM figures rest on the typical-only SRAM views, so they are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +67,8 @@ SRAM views, so they are estimates.
      - 1.3 at 833 ps
    * - verdict
      - SIGNOFF PASS
-     - SIGNOFF PASS, 28 passed
-     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
    * - setup SS, hold FF (sign-off)
      - +9.35 ps, +9.28 ps
      - +37.06 ps, +7.79 ps
@@ -96,6 +109,25 @@ SRAM views, so they are estimates.
 The abstract equals release 1.2's byte for byte, so the outline, pins and pin shapes are
 unchanged. The netlist, SPEF and Liberty models are new, and the functional SDC is written for
 each grade.
+
+Known limits
+------------
+
+* The SRAMs have a typical Liberty view only, so SRAM timing, the SRAM clock pins' insertion, the
+  power and the static drop are estimates, and the GDS and the deck see only the SRAMs' pins.
+* The SRAM branch leads the earliest launching register by 27.3 ps at FF, below the
+  specification's aim of about 50 ps. Setup and hold are met at every corner.
+* Two mutants survive the sign-off's mutant check. ``u_peel.append3_valid`` stuck at 0 is proved
+  equivalent by ``make build-invariant``, and ``fetch_stream[3]`` stuck at 1 in the
+  back-substitution unit by ``make mutant-proof MUTANT=backsub_stream_zero``. The dense unit
+  bench catches the second at four engines.
+* The tuple generator's register proof rests on an operating rule, which ``make
+  build-invariant`` proves for the peeling unit's requests and, for the egress's, on one
+  assumption about when the control leaves OUTPUT.
+* ``make lockstep`` fails by construction on a RANK decode whose last row updates release 1.2
+  left queued. No bench run has one.
+* An ``rst_n`` within five ``pclk`` cycles after ``presetn`` rises can drop a decode that
+  ``presetn`` orphaned without DONE (interface document, section "Resets").
 
 Release 1.2
 ===========
